@@ -79,7 +79,8 @@
    "+test=flow_control",
    "+test=prefetch",
    "+test=epoch",
-   "+test=registers"
+   "+test=registers",
+   "+test=control_order"
   ],
   "defines": [
    "FUNCTIONAL"
