@@ -80,7 +80,10 @@
    "+test=prefetch",
    "+test=epoch",
    "+test=registers",
-   "+test=control_order"
+   "+test=control_order",
+   "+test=link_drop",
+   "+test=credit_return",
+   "+test=prefetch_fair"
   ],
   "defines": [
    "FUNCTIONAL"
