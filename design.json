@@ -83,7 +83,8 @@
    "+test=control_order",
    "+test=link_drop",
    "+test=credit_return",
-   "+test=prefetch_fair"
+   "+test=prefetch_fair",
+   "+test=reset_loss"
   ],
   "defines": [
    "FUNCTIONAL"
