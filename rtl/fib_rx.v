@@ -66,11 +66,14 @@ module fib_rx (
   output [7:0]   far_ack_free_headers,
   output         far_link_start,
   output         far_link_reset,
+  output         far_start_halted,
+  input          context_held,
   input          tx_opened_once,
   input          tx_started_once,
   output         ack_request,
   output         ack_nak,
   output         ack_start,
+  output         ack_halted,
   output [7:0]   ack_seq,
   output [3:0]   ack_epoch,
   output [7:0]   ack_free_slots,
@@ -529,6 +532,7 @@ module fib_rx (
   reg       ack_pending;
   reg       nak_pending;
   reg       start_pending;
+  reg       start_halted;
   reg [7:0] ack_timer;
   wire      accepted;
   wire      refused;
@@ -544,6 +548,7 @@ module fib_rx (
       ack_pending <= 1'b0;
       nak_pending <= 1'b0;
       start_pending <= 1'b0;
+      start_halted <= 1'b0;
       ack_timer <= 8'd0;
     end else begin
       if (ack_sent) begin
@@ -561,6 +566,7 @@ module fib_rx (
         epoch_r <= (epoch_r == 4'd15) ? 4'd1 : epoch_r + 4'd1;
         nak_armed <= 1'b0;
         start_pending <= 1'b1;
+        start_halted <= frame_reset & context_held;
         nak_pending <= 1'b0;
       end else if (accepted) begin
         expected <= expected + 8'd1;
@@ -587,6 +593,8 @@ module fib_rx (
   assign ack_request = (epoch_r != 4'd0) & (ack_pending | nak_pending | start_pending | (ack_timer >= ACK_INTERVAL));
   assign ack_nak = nak_pending & ~start_pending;
   assign ack_start = start_pending;
+  // The far unit was reset while we held endpoint contexts, which we now halt.
+  assign ack_halted = start_pending & start_halted;
   assign ack_seq = expected - 8'd1;
   assign ack_epoch = epoch_r;
   assign ack_free_slots = {3'd0, free_slots};
@@ -614,6 +622,7 @@ module fib_rx (
   assign far_link_reset = far_link_reset_r;
   assign far_ack_nak = header[0];
   assign far_ack_start = header[1];
+  assign far_start_halted = far_ack_valid_r & header[1] & header[2];
   assign far_ack_seq = header[15:8];
   assign far_ack_free_slots = header[23:16];
   assign far_ack_free_headers = header[31:24];

@@ -72,6 +72,7 @@ module fib_tx (
   input          ack_request,
   input          ack_nak,
   input          ack_start,
+  input          ack_halted,
   input  [7:0]   ack_seq,
   input  [3:0]   ack_epoch,
   input  [7:0]   ack_free_slots,
@@ -321,7 +322,7 @@ module fib_tx (
   assign source_type = source_entry[111] ? TYPE_DATA : TYPE_HDR;
   assign start_word = {4'd0, epoch_r, send_seq, source_type, K_SHP};
   assign ack_start_word = {4'd0, ack_epoch, 8'd0, TYPE_ACK, K_SHP};
-  assign ack_body = {ack_free_headers, ack_free_slots, ack_seq, 6'd0, ack_start, ack_nak};
+  assign ack_body = {ack_free_headers, ack_free_slots, ack_seq, 5'd0, ack_halted, ack_start, ack_nak};
   assign link_start_word = {3'd0, reset_flag, 4'd0, 8'd0, TYPE_LINK_START, K_SHP};
 
   // payload geometry

@@ -2,7 +2,8 @@
 // queue of up to two f2u slots. It compares itself with the header at the
 // match port and precomputes the sequence tests for it, so the engine only
 // selects results. The payload commit is applied here and is seen by a match
-// in the same cycle.
+// in the same cycle. A far unit's reset halts the context unless it belongs to
+// endpoint 0.
 module proxy_context (
   input         core_clk,
   input         core_rst_n,
@@ -14,6 +15,7 @@ module proxy_context (
   input         lookup_direction,
   input  [4:0]  lookup_sequence,
   output        hit,
+  output        endpoint_hit,
   output        sequence_equal,
   output        entry0_older,
   output        entry1_older,
@@ -37,6 +39,10 @@ module proxy_context (
   input         new_prefetched,
   input         new_asked,
   input         clear_asked,
+  input         new_halted,
+  input         new_stalled,
+  input         halt_all,
+  input         halt_device_side,
   input  [1:0]  new_count,
   input  [9:0]  new_entry0,
   input  [9:0]  new_entry1,
@@ -52,6 +58,8 @@ module proxy_context (
   output        request,
   output        prefetched,
   output        asked,
+  output        halted,
+  output        stalled,
   output [1:0]  count,
   output [9:0]  entry0,
   output [9:0]  entry1
@@ -67,11 +75,15 @@ module proxy_context (
   reg        request_reg;
   reg        prefetched_reg;
   reg        asked_reg;
+  reg        halted_reg;
+  reg        stalled_reg;
   reg [1:0]  count_reg;
   reg [9:0]  entry0_reg;
   reg [9:0]  entry1_reg;
 
   wire       context_clk;
+  wire       halting;
+  wire       halt_clear;
   wire [4:0] distance0;
   wire [4:0] distance1;
 
@@ -80,8 +92,8 @@ module proxy_context (
   assign accepted   = (commit_here & commit_good) ? expected_reg : accepted_reg;
 
   // match and sequence tests
-  assign hit = valid_reg & (address_reg == lookup_address) & (endpoint_reg == lookup_endpoint)
-             & (direction_reg == lookup_direction);
+  assign endpoint_hit = valid_reg & (address_reg == lookup_address) & (endpoint_reg == lookup_endpoint);
+  assign hit          = endpoint_hit & (direction_reg == lookup_direction);
 
   assign sequence_equal = (expected == lookup_sequence);
 
@@ -93,10 +105,16 @@ module proxy_context (
   assign entry0_equal = (count_reg != 2'd0) & (distance0 == 5'd0);
   assign entry1_equal = (count_reg == 2'd2) & (distance1 == 5'd0);
 
+  // Endpoint 0 is never halted, because a control transfer restarts it with
+  // every SETUP. At the device side the halt also drops the requests and asks
+  // that the far unit's reset has made void.
+  assign halting    = halt_all & valid_reg & (endpoint_reg != 4'd0);
+  assign halt_clear = halting & halt_device_side;
+
   // state registers
   clock_gate u_gate (
     .clk         (core_clk),
-    .enable      (write_here | commit_here | clear_here),
+    .enable      (write_here | commit_here | clear_here | halting),
     .test_enable (scan_en),
     .gated_clk   (context_clk)
   );
@@ -113,6 +131,8 @@ module proxy_context (
       request_reg    <= 1'b0;
       prefetched_reg <= 1'b0;
       asked_reg      <= 1'b0;
+      halted_reg     <= 1'b0;
+      stalled_reg    <= 1'b0;
       count_reg      <= 2'd0;
       entry0_reg     <= 10'd0;
       entry1_reg     <= 10'd0;
@@ -129,6 +149,8 @@ module proxy_context (
       request_reg    <= new_request;
       prefetched_reg <= new_prefetched | (commit_here & commit_prefetch);
       asked_reg      <= new_asked | (commit_here & commit_ask);
+      halted_reg     <= new_halted | halting;
+      stalled_reg    <= new_stalled & ~halting;
       count_reg      <= new_count;
       entry0_reg     <= new_entry0;
       entry1_reg     <= new_entry1;
@@ -137,11 +159,19 @@ module proxy_context (
       request_reg    <= 1'b0;
       prefetched_reg <= 1'b0;
       asked_reg      <= clear_asked;
+      halted_reg     <= halted_reg | halting;
+      stalled_reg    <= (stalled_reg | halted_reg) & ~halting;
     end else begin
       expected_reg   <= expected;
       accepted_reg   <= accepted;
-      prefetched_reg <= prefetched_reg | (commit_here & commit_prefetch);
-      asked_reg      <= asked_reg | (commit_here & commit_ask);
+      prefetched_reg <= (prefetched_reg & ~halt_clear) | (commit_here & commit_prefetch);
+      asked_reg      <= (asked_reg & ~halt_clear) | (commit_here & commit_ask);
+      if (halting) begin
+        halted_reg  <= 1'b1;
+        stalled_reg <= 1'b0;
+        request_reg <= 1'b0;
+        nrdy_reg    <= nrdy_reg & ~halt_device_side;
+      end
     end
   end
 
@@ -151,6 +181,8 @@ module proxy_context (
   assign direction = direction_reg;
   assign prefetched = prefetched_reg;
   assign asked     = asked_reg;
+  assign halted    = halted_reg;
+  assign stalled   = stalled_reg;
   assign nrdy      = nrdy_reg;
   assign request   = request_reg;
   assign count     = count_reg;

@@ -6,7 +6,10 @@
 // USB transmitter, or the parking queue for f2u data whose context queue is
 // full, so a u2f header reaches fwd_valid one cycle after hdr_valid. Payload
 // outcomes arrive through the commit port, and idle cycles send the answers
-// that waited for buffer room.
+// that waited for buffer room. A TP from the fiber waits in the parking queue
+// behind older data of its endpoint. After a reset of either unit the host
+// side answers the endpoints that may have lost data with STALL until the host
+// restarts them at SeqNum 0.
 module proxy_engine #(
   parameter EP_CONTEXTS = 16
 ) (
@@ -32,6 +35,11 @@ module proxy_engine #(
   // f2u packet buffer
   output         f2u_free_valid,
   output [3:0]   f2u_free_slot,
+
+  // long-link resets: a flagged LINK_START taken, a START_ACK with HALTED
+  input          far_reset,
+  input          far_halted,
+  output         context_held,
 
   // f2u headers from the fiber receiver
   input          frx_valid,
@@ -82,29 +90,36 @@ module proxy_engine #(
   localparam [4:0] TYPE_LMP = 5'h00;
   localparam [4:0] TYPE_TP  = 5'h04;
   localparam [4:0] TYPE_DPH = 5'h08;
-  localparam [1:0] SUB_ACK  = 2'd1;
-  localparam [1:0] SUB_NRDY = 2'd2;
-  localparam [1:0] SUB_ERDY = 2'd3;
+  localparam [1:0] SUB_STALL = 2'd0;
+  localparam [1:0] SUB_ACK   = 2'd1;
+  localparam [1:0] SUB_NRDY  = 2'd2;
+  localparam [1:0] SUB_ERDY  = 2'd3;
+  localparam [3:0] CODE_STALL = 4'd5;
 
   localparam FWD_DEPTH    = 4;
   localparam ANSWER_DEPTH = 8;
   localparam DONE_DEPTH   = 8;
   localparam PARK_DEPTH   = 8;
   localparam INDEX_WIDTH  = index_width(N);
-  localparam PARK_WIDTH   = INDEX_WIDTH + 10;
+  localparam PARK_WIDTH   = INDEX_WIDTH + 17;
 
   integer i;
+  integer j;
   integer k;
   genvar index;
 
   // answer descriptor: {is_dph, subtype[1:0], address[6:0], endpoint[3:0],
-  // direction, sequence[4:0], nump, retry, zero_length, slot[3:0]}
+  // direction, sequence[4:0], nump, retry, zero_length, slot[3:0]}, where
+  // subtype 0 stands for STALL
   localparam ANSWER_WIDTH = 27;
 
   // ---------------------------------------------------------------------
   // contexts
 
   wire [N-1:0]    ctx_hit;
+  wire [N-1:0]    ctx_endpoint_hit;
+  wire [N-1:0]    ctx_halted;
+  wire [N-1:0]    ctx_stalled;
   wire [N-1:0]    ctx_sequence_equal;
   wire [N-1:0]    ctx_entry0_older;
   wire [N-1:0]    ctx_entry1_older;
@@ -158,13 +173,21 @@ module proxy_engine #(
   reg  [3:0]       hold_slot;
   reg  [10:0]      hold_length;
   reg              hold_zero;
+  reg              hold_stale;
 
-  // parking queue of f2u data packets whose context queue was full, oldest
-  // first: {context index, zero length, slot, SeqNum}
+  // parking queue of f2u packets and TPs that wait for their endpoint, oldest
+  // first: {context index, TP, fields}. The fields of a data packet are
+  // {6'd0, zero length, slot, SeqNum}, those of a TP {SubType, Dir, Retry,
+  // NumP, SeqNum}.
   wire [PARK_DEPTH*PARK_WIDTH-1:0] park_entries;
+  wire [PARK_DEPTH-1:0]  park_stale;
   reg  [3:0]             park_count;
   reg  [N-1:0]           context_room;
+  reg  [N-1:0]           context_empty;
   reg  [N-1:0]           parked_contexts;
+  reg  [PARK_DEPTH-1:0]  park_first;
+  reg  [PARK_DEPTH-1:0]  park_halted;
+  reg  [INDEX_WIDTH-1:0] park_other_index;
   reg  [PARK_DEPTH-1:0]  park_ready;
   reg  [PARK_DEPTH-1:0]  park_pick;
   reg  [PARK_WIDTH-1:0]  park_out;
@@ -177,6 +200,8 @@ module proxy_engine #(
   reg                    unpark_direction;
 
   wire [INDEX_WIDTH-1:0] unpark_index;
+  wire                   unpark_tp;
+  wire                   unpark_stale;
   wire                   unpark_zero;
   wire [3:0]             unpark_slot;
   wire [4:0]             unpark_sequence;
@@ -228,6 +253,8 @@ module proxy_engine #(
   wire        is_ack;
   wire        is_nrdy;
   wire        is_erdy;
+  wire        is_tp;
+  wire        is_stall;
   wire        u2f_context;
   wire        f2u_context;
   wire        needs_context;
@@ -257,6 +284,8 @@ module proxy_engine #(
   assign is_ack  = (lookup_type == TYPE_TP) & (lookup_subtype == {2'd0, SUB_ACK});
   assign is_nrdy = (lookup_type == TYPE_TP) & (lookup_subtype == {2'd0, SUB_NRDY});
   assign is_erdy = (lookup_type == TYPE_TP) & (lookup_subtype == {2'd0, SUB_ERDY});
+  assign is_tp    = (lookup_type == TYPE_TP);
+  assign is_stall = (lookup_type == TYPE_TP) & (lookup_subtype == CODE_STALL);
 
   assign u2f_context   = is_dph | is_ack | (device_side & (is_nrdy | is_erdy));
   assign f2u_context   = hold_has_data | (device_side & is_ack);
@@ -267,26 +296,49 @@ module proxy_engine #(
 
   reg  [N-1:0] free_context;
   reg          any_free;
-  reg  [4:0]   read_expected;
-  reg  [4:0]   read_accepted;
-  reg          read_nrdy;
-  reg          read_request;
-  reg          read_prefetched;
-  reg          read_asked;
-  reg  [1:0]   read_count;
-  reg  [9:0]   read_entry0;
-  reg  [9:0]   read_entry1;
-  reg          read_sequence_equal;
-  reg          read_entry0_older;
-  reg          read_entry1_older;
-  reg          read_entry0_equal;
-  reg          read_entry1_equal;
+  reg  [4:0]   hit_expected;
+  reg  [4:0]   hit_accepted;
+  reg          hit_nrdy;
+  reg          hit_request;
+  reg          hit_prefetched;
+  reg          hit_asked;
+  reg          hit_halted;
+  reg          hit_stalled;
+  reg  [1:0]   hit_count;
+  reg  [9:0]   hit_entry0;
+  reg  [9:0]   hit_entry1;
+  reg          hit_sequence_equal;
+  reg          hit_entry0_older;
+  reg          hit_entry1_older;
+  reg          hit_entry0_equal;
+  reg          hit_entry1_equal;
+  reg          lost;
 
   wire         any_hit;
   wire         read_parked;
   wire         have_context;
   wire         no_context;
   wire [N-1:0] select;
+  wire         restart_type;
+  wire         restart;
+  wire         fresh;
+  wire         start_halted;
+  wire [4:0]   read_expected;
+  wire [4:0]   read_accepted;
+  wire         read_nrdy;
+  wire         read_request;
+  wire         read_prefetched;
+  wire         read_asked;
+  wire         read_halted;
+  wire         read_stalled;
+  wire [1:0]   read_count;
+  wire [9:0]   read_entry0;
+  wire [9:0]   read_entry1;
+  wire         read_sequence_equal;
+  wire         read_entry0_older;
+  wire         read_entry1_older;
+  wire         read_entry0_equal;
+  wire         read_entry1_equal;
 
   always @(*) begin
     free_context = {N{1'b0}};
@@ -306,41 +358,95 @@ module proxy_engine #(
   assign select       = any_hit ? ctx_hit : free_context;
   assign read_parked  = |(ctx_hit & parked_contexts);
 
-  // A new context starts from the header's own sequence number.
   always @(*) begin
-    read_expected       = any_hit ? 5'd0 : lookup_sequence;
-    read_accepted       = any_hit ? 5'd0 : lookup_sequence;
-    read_nrdy           = 1'b0;
-    read_request        = 1'b0;
-    read_prefetched     = 1'b0;
-    read_asked          = 1'b0;
-    read_count          = 2'd0;
-    read_entry0         = 10'd0;
-    read_entry1         = 10'd0;
-    read_sequence_equal = ~any_hit;
-    read_entry0_older   = 1'b0;
-    read_entry1_older   = 1'b0;
-    read_entry0_equal   = 1'b0;
-    read_entry1_equal   = 1'b0;
+    hit_expected       = 5'd0;
+    hit_accepted       = 5'd0;
+    hit_nrdy           = 1'b0;
+    hit_request        = 1'b0;
+    hit_prefetched     = 1'b0;
+    hit_asked          = 1'b0;
+    hit_halted         = 1'b0;
+    hit_stalled        = 1'b0;
+    hit_count          = 2'd0;
+    hit_entry0         = 10'd0;
+    hit_entry1         = 10'd0;
+    hit_sequence_equal = 1'b0;
+    hit_entry0_older   = 1'b0;
+    hit_entry1_older   = 1'b0;
+    hit_entry0_equal   = 1'b0;
+    hit_entry1_equal   = 1'b0;
     for (i = 0; i < N; i = i + 1) begin
       if (ctx_hit[i]) begin
-        read_expected       = read_expected | ctx_expected[i*5 +: 5];
-        read_accepted       = read_accepted | ctx_accepted[i*5 +: 5];
-        read_nrdy           = read_nrdy | ctx_nrdy[i];
-        read_request        = read_request | ctx_request[i];
-        read_prefetched     = read_prefetched | ctx_prefetched[i];
-        read_asked          = read_asked | ctx_asked[i];
-        read_count          = read_count | ctx_count[i*2 +: 2];
-        read_entry0         = read_entry0 | ctx_entry0[i*10 +: 10];
-        read_entry1         = read_entry1 | ctx_entry1[i*10 +: 10];
-        read_sequence_equal = read_sequence_equal | ctx_sequence_equal[i];
-        read_entry0_older   = read_entry0_older | ctx_entry0_older[i];
-        read_entry1_older   = read_entry1_older | ctx_entry1_older[i];
-        read_entry0_equal   = read_entry0_equal | ctx_entry0_equal[i];
-        read_entry1_equal   = read_entry1_equal | ctx_entry1_equal[i];
+        hit_expected       = hit_expected | ctx_expected[i*5 +: 5];
+        hit_accepted       = hit_accepted | ctx_accepted[i*5 +: 5];
+        hit_nrdy           = hit_nrdy | ctx_nrdy[i];
+        hit_request        = hit_request | ctx_request[i];
+        hit_prefetched     = hit_prefetched | ctx_prefetched[i];
+        hit_asked          = hit_asked | ctx_asked[i];
+        hit_halted         = hit_halted | ctx_halted[i];
+        hit_stalled        = hit_stalled | ctx_stalled[i];
+        hit_count          = hit_count | ctx_count[i*2 +: 2];
+        hit_entry0         = hit_entry0 | ctx_entry0[i*10 +: 10];
+        hit_entry1         = hit_entry1 | ctx_entry1[i*10 +: 10];
+        hit_sequence_equal = hit_sequence_equal | ctx_sequence_equal[i];
+        hit_entry0_older   = hit_entry0_older | ctx_entry0_older[i];
+        hit_entry1_older   = hit_entry1_older | ctx_entry1_older[i];
+        hit_entry0_equal   = hit_entry0_equal | ctx_entry0_equal[i];
+        hit_entry1_equal   = hit_entry1_equal | ctx_entry1_equal[i];
       end
     end
   end
+
+  // TP from the fiber behind older data of its device and endpoint
+  reg  [N-1:0]           endpoint_busy;
+  reg  [INDEX_WIDTH-1:0] busy_index;
+  wire                   tp_wait;
+
+  always @(*) begin
+    for (i = 0; i < N; i = i + 1) begin
+      endpoint_busy[i] = ctx_endpoint_hit[i]
+                       & ((ctx_count[i*2 +: 2] != 2'd0) | (parked_contexts[i] & ~hold_unpark));
+    end
+    busy_index = {INDEX_WIDTH{1'b0}};
+    for (i = N - 1; i >= 0; i = i - 1) begin
+      if (endpoint_busy[i])
+        busy_index = i[INDEX_WIDTH-1:0];
+    end
+  end
+
+  assign tp_wait = is_tp & ~hold_has_data & (endpoint_busy != {N{1'b0}});
+
+  // A halted context restarts on a data header with SeqNum 0, which the host
+  // sends only once it has cleared the halt. The host side first answers
+  // STALL at least once, since SeqNum 0 may also be the next number of a host
+  // that has not yet seen the halt. A packet marked stale never restarts one.
+  assign restart_type = hdr_valid ? (~device_side & (is_dph | is_ack))
+                                  : (device_side & ~hold_stale & ~tp_wait & (hold_has_data | is_ack));
+  assign restart      = any_hit & hit_halted & (lookup_sequence == 5'd0) & (device_side | hit_stalled)
+                      & restart_type;
+
+  // A new context, or a restarted one, starts from the header's own sequence
+  // number. At the host side it starts halted while the unit is lost.
+  assign fresh        = ~any_hit | restart;
+  assign start_halted = ~device_side & lost & (lookup_endpoint != 4'd0) & ~any_hit;
+
+  assign read_expected       = fresh ? lookup_sequence : hit_expected;
+  assign read_accepted       = fresh ? lookup_sequence : hit_accepted;
+  assign read_nrdy           = ~fresh & hit_nrdy;
+  assign read_request        = ~fresh & hit_request;
+  assign read_prefetched     = ~fresh & hit_prefetched;
+  assign read_asked          = ~fresh & hit_asked;
+  assign read_halted         = (~fresh & hit_halted) | start_halted;
+  assign read_stalled        = ~fresh & hit_stalled;
+  assign read_count          = fresh ? 2'd0 : hit_count;
+  assign read_entry0         = hit_entry0;
+  assign read_entry1         = hit_entry1;
+  assign read_sequence_equal = fresh | hit_sequence_equal;
+  assign read_entry0_older   = ~fresh & hit_entry0_older;
+  assign read_entry1_older   = ~fresh & hit_entry1_older;
+  assign read_entry0_equal   = ~fresh & hit_entry0_equal;
+  assign read_entry1_equal   = ~fresh & hit_entry1_equal;
+
 
   // ---------------------------------------------------------------------
   // actions of the match port
@@ -351,6 +457,8 @@ module proxy_engine #(
   reg        new_request;
   reg        new_prefetched;
   reg        new_asked;
+  reg        new_halted;
+  reg        new_stalled;
   reg [1:0]  new_count;
   reg [9:0]  new_entry0;
   reg [9:0]  new_entry1;
@@ -369,6 +477,8 @@ module proxy_engine #(
   reg        payload_start;
   reg        free_first;
   reg        free_second;
+  reg        drop_slot;
+  reg        stall_mark;
   reg        hold_consume;
   reg        hold_to_deliver;
   reg        hold_free_at_done;
@@ -393,6 +503,8 @@ module proxy_engine #(
     new_request         = read_request;
     new_prefetched      = read_prefetched;
     new_asked           = read_asked;
+    new_halted          = read_halted;
+    new_stalled         = read_stalled;
     new_count           = read_count;
     new_entry0          = read_entry0;
     new_entry1          = read_entry1;
@@ -411,6 +523,8 @@ module proxy_engine #(
     payload_start       = 1'b0;
     free_first          = 1'b0;
     free_second         = 1'b0;
+    drop_slot           = 1'b0;
+    stall_mark          = 1'b0;
     hold_consume        = 1'b0;
     hold_to_deliver     = 1'b0;
     hold_free_at_done   = 1'b0;
@@ -427,6 +541,13 @@ module proxy_engine #(
         if (no_context) begin
           store_value = resources_ok;
           forward     = resources_ok;
+        end else if (read_halted) begin
+          // dropped, and answered STALL at the host side
+          answer          = ~device_side;
+          answer_subtype  = SUB_STALL;
+          answer_sequence = lookup_sequence;
+          answer_nump     = 1'b0;
+          new_stalled     = ~device_side;
         end else if (!read_sequence_equal) begin
           answer       = 1'b1;
           answer_retry = 1'b1;
@@ -441,6 +562,13 @@ module proxy_engine #(
           payload_start = 1'b1;
           new_expected  = lookup_sequence + 5'd1;
         end
+      end else if (have_context && read_halted) begin
+        // a TP ACK at the host side gets STALL, the device's TPs are ignored
+        answer          = ~device_side & is_ack;
+        answer_subtype  = SUB_STALL;
+        answer_sequence = lookup_sequence;
+        answer_nump     = 1'b0;
+        new_stalled     = read_stalled | (~device_side & is_ack);
       end else if (have_context && is_ack) begin
         free_first  = read_entry0_older & ~read_entry0[9];
         free_second = read_entry1_older & ~read_entry1[9];
@@ -478,17 +606,31 @@ module proxy_engine #(
           answer_slot         = read_entry0[8:5];
         end
       end else begin
-        write_context = 1'b0;
+        // A STALL from the device halts its context on the way across.
+        stall_mark    = is_stall & any_hit;
+        write_context = stall_mark;
+        new_halted    = 1'b1;
         forward       = 1'b1;
       end
     end else if (f2u_go) begin
       // f2u header
-      if (no_context) begin
+      if (hold_stale) begin
+        // left over from before a reset
+        hold_consume = 1'b1;
+        write_context = 1'b0;
+        drop_slot    = hold_has_data & ~hold_zero;
+      end else if (tp_wait) begin
+        hold_consume  = 1'b1;
+        write_context = 1'b0;
+        park          = 1'b1;
+      end else if (no_context) begin
         hold_to_deliver   = 1'b1;
         hold_free_at_done = hold_has_data & ~hold_zero;
       end else if (hold_has_data) begin
         hold_consume = 1'b1;
-        if ((read_count == 2'd2) || (read_parked && !hold_unpark)) begin
+        if (read_halted) begin
+          drop_slot = ~hold_zero;
+        end else if ((read_count == 2'd2) || (read_parked && !hold_unpark)) begin
           // full queue, or older packets of this context still parked
           write_context = 1'b0;
           park          = 1'b1;
@@ -512,14 +654,22 @@ module proxy_engine #(
           end
         end
       end else if (have_context) begin
-        hold_consume   = 1'b1;
-        new_nrdy       = 1'b0;
-        new_prefetched = 1'b0;
-        new_request    = ~request_ok;
-        new_asked      = read_asked | request_ok;
-        answer         = request_ok;
+        hold_consume = 1'b1;
+        if (!read_halted) begin
+          new_nrdy       = 1'b0;
+          new_prefetched = 1'b0;
+          new_request    = ~request_ok;
+          new_asked      = read_asked | request_ok;
+          answer         = request_ok;
+        end
       end else begin
+        // A STALL on its way to the host halts its context. The host has
+        // seen it, so the next header with SeqNum 0 restarts the context.
         hold_to_deliver = 1'b1;
+        stall_mark      = is_stall & any_hit;
+        write_context   = stall_mark;
+        new_halted      = 1'b1;
+        new_stalled     = ~device_side;
       end
     end
   end
@@ -592,6 +742,7 @@ module proxy_engine #(
   reg [N-1:0] scan_candidate;
   reg [N-1:0] scan_select;
   reg         scan_any;
+  reg         scan_halted;
   reg [4:0]   scan_expected;
   reg [6:0]   scan_address;
   reg [3:0]   scan_endpoint;
@@ -603,9 +754,9 @@ module proxy_engine #(
   always @(*) begin
     for (i = 0; i < N; i = i + 1) begin
       if (device_side)
-        scan_candidate[i] = ctx_valid[i] & ctx_request[i] & request_ok;
+        scan_candidate[i] = ctx_valid[i] & ctx_request[i] & ~ctx_halted[i] & request_ok;
       else
-        scan_candidate[i] = ctx_valid[i] & ctx_nrdy[i] & ~ctx_direction[i] & resources_ok;
+        scan_candidate[i] = ctx_valid[i] & ctx_nrdy[i] & (ctx_halted[i] | (~ctx_direction[i] & resources_ok));
     end
     scan_select = {N{1'b0}};
     scan_any    = 1'b0;
@@ -620,8 +771,10 @@ module proxy_engine #(
     scan_address   = 7'd0;
     scan_endpoint  = 4'd0;
     scan_direction = 1'b0;
+    scan_halted    = 1'b0;
     for (i = 0; i < N; i = i + 1) begin
       if (scan_select[i]) begin
+        scan_halted    = scan_halted | ctx_halted[i];
         scan_expected  = scan_expected | ctx_expected[i*5 +: 5];
         scan_address   = scan_address | ctx_address[i*7 +: 7];
         scan_endpoint  = scan_endpoint | ctx_endpoint[i*4 +: 4];
@@ -632,8 +785,9 @@ module proxy_engine #(
 
   assign scan_apply  = scan_any & ~hdr_valid & ~f2u_go & ~commit & answer_room_scan;
   assign ask_scan    = device_side & scan_apply;
-  assign scan_answer = {1'b0, device_side ? SUB_ACK : SUB_ERDY, scan_address, scan_endpoint,
-                        scan_direction, scan_expected, 1'b1, 1'b0, 5'd0};
+  // A host waiting for ERDY on a halted endpoint gets STALL instead.
+  assign scan_answer = {1'b0, device_side ? SUB_ACK : (scan_halted ? SUB_STALL : SUB_ERDY), scan_address,
+                        scan_endpoint, scan_direction, scan_expected, ~scan_halted, 1'b0, 5'd0};
   assign ctx_clear   = scan_select & {N{scan_apply}};
 
   // ---------------------------------------------------------------------
@@ -650,6 +804,7 @@ module proxy_engine #(
         .lookup_direction (lookup_direction),
         .lookup_sequence  (lookup_sequence),
         .hit              (ctx_hit[index]),
+        .endpoint_hit     (ctx_endpoint_hit[index]),
         .sequence_equal   (ctx_sequence_equal[index]),
         .entry0_older     (ctx_entry0_older[index]),
         .entry1_older     (ctx_entry1_older[index]),
@@ -669,6 +824,10 @@ module proxy_engine #(
         .new_prefetched   (new_prefetched),
         .new_asked        (new_asked),
         .clear_asked      (device_side),
+        .new_halted       (new_halted),
+        .new_stalled      (new_stalled),
+        .halt_all         (halt_all),
+        .halt_device_side (device_side),
         .new_count        (new_count),
         .new_entry0       (new_entry0),
         .new_entry1       (new_entry1),
@@ -682,12 +841,41 @@ module proxy_engine #(
         .request          (ctx_request[index]),
         .prefetched       (ctx_prefetched[index]),
         .asked            (ctx_asked[index]),
+        .halted           (ctx_halted[index]),
+        .stalled          (ctx_stalled[index]),
         .count            (ctx_count[index*2 +: 2]),
         .entry0           (ctx_entry0[index*10 +: 10]),
         .entry1           (ctx_entry1[index*10 +: 10])
       );
     end
   endgenerate
+
+  // ---------------------------------------------------------------------
+  // resets of the far unit
+
+  wire halt_all;
+  reg  held;
+
+  // After our own reset we can't tell which endpoints lost data, so the far
+  // unit reports with HALTED that it held contexts, and from then on every
+  // new endpoint starts halted until the next core reset.
+  assign halt_all = far_reset | (far_halted & ~device_side);
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lost <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      lost <= lost | (far_halted & ~device_side);
+      held <= 1'b0;
+      for (i = 0; i < N; i = i + 1) begin
+        if (ctx_valid[i] && ctx_endpoint[i*4 +: 4] != 4'd0)
+          held <= 1'b1;
+      end
+    end
+  end
+
+  assign context_held = held;
 
   // ---------------------------------------------------------------------
   // store, payload and resource flags
@@ -749,8 +937,15 @@ module proxy_engine #(
   assign unpark_load = ~hold_valid & unpark_ready & answer_room_load;
   assign hold_load   = unpark_load | (frx_valid & frx_ready);
 
-  assign unpark_hdr = {32'd0, 11'd0, unpark_sequence, 4'd0, unpark_endpoint, unpark_direction, 7'd0,
-                       unpark_address, 20'd0, TYPE_DPH};
+  // A TP is rebuilt with its own fields and the key of the context it waited for.
+  wire [95:0] unpark_tp_hdr;
+  wire [95:0] unpark_data_hdr;
+
+  assign unpark_tp_hdr   = {32'd0, 6'd0, park_out[9:5], unpark_sequence, park_out[10], 3'd0, unpark_endpoint,
+                            park_out[11], 3'd0, park_out[15:12], unpark_address, 20'd0, TYPE_TP};
+  assign unpark_data_hdr = {32'd0, 11'd0, unpark_sequence, 4'd0, unpark_endpoint, unpark_direction, 7'd0,
+                            unpark_address, 20'd0, TYPE_DPH};
+  assign unpark_hdr      = unpark_tp ? unpark_tp_hdr : unpark_data_hdr;
 
   clock_gate u_hold_gate (
     .clk         (core_clk),
@@ -761,7 +956,7 @@ module proxy_engine #(
 
   always @(posedge hold_clk) begin
     hold_hdr      <= unpark_load ? unpark_hdr : frx_hdr;
-    hold_has_data <= unpark_load | frx_has_data;
+    hold_has_data <= unpark_load ? ~unpark_tp : frx_has_data;
     hold_slot     <= unpark_load ? unpark_slot : frx_slot;
     hold_length   <= frx_length;
     hold_zero     <= unpark_load ? unpark_zero : (frx_length == 11'd0);
@@ -773,11 +968,13 @@ module proxy_engine #(
       hold_deliver <= 1'b0;
       hold_free    <= 1'b0;
       hold_unpark  <= 1'b0;
+      hold_stale   <= 1'b0;
     end else if (hold_load) begin
       hold_valid   <= 1'b1;
       hold_deliver <= 1'b0;
       hold_free    <= 1'b0;
       hold_unpark  <= unpark_load;
+      hold_stale   <= unpark_load & unpark_stale;
     end else if (f2u_go & hold_consume) begin
       hold_valid   <= 1'b0;
     end else if (f2u_go & hold_to_deliver) begin
@@ -800,19 +997,33 @@ module proxy_engine #(
 
   always @(*) begin
     for (i = 0; i < N; i = i + 1) begin
-      context_room[i] = (ctx_count[i*2 +: 2] != 2'd2);
+      context_room[i]  = (ctx_count[i*2 +: 2] != 2'd2);
+      context_empty[i] = (ctx_count[i*2 +: 2] == 2'd0);
     end
     parked_contexts = {N{1'b0}};
     park_ready      = {PARK_DEPTH{1'b0}};
+    park_first      = {PARK_DEPTH{1'b0}};
+    park_halted     = {PARK_DEPTH{1'b0}};
     for (k = 0; k < PARK_DEPTH; k = k + 1) begin
       park_entry_index = park_entries[(k+1)*PARK_WIDTH-1 -: INDEX_WIDTH];
+      park_first[k]    = 1'b1;
+      for (j = 0; j < k; j = j + 1) begin
+        park_other_index = park_entries[(j+1)*PARK_WIDTH-1 -: INDEX_WIDTH];
+        if (park_other_index == park_entry_index)
+          park_first[k] = 1'b0;
+      end
       if (k < park_count) begin
         for (i = 0; i < N; i = i + 1) begin
           if (park_entry_index == i[INDEX_WIDTH-1:0]) begin
             parked_contexts[i] = 1'b1;
-            park_ready[k]      = context_room[i];
+            park_halted[k]     = ctx_halted[i];
+            if (park_entries[k*PARK_WIDTH + 16])
+              park_ready[k] = context_empty[i];
+            else
+              park_ready[k] = context_room[i] | ctx_halted[i];
           end
         end
+        park_ready[k] = park_stale[k] | (park_first[k] & park_ready[k]);
       end
     end
     park_pick = {PARK_DEPTH{1'b0}};
@@ -833,6 +1044,8 @@ module proxy_engine #(
 
   assign unpark_ready    = (park_ready != {PARK_DEPTH{1'b0}});
   assign unpark_index    = park_out[PARK_WIDTH-1 -: INDEX_WIDTH];
+  assign unpark_tp       = park_out[16];
+  assign unpark_stale    = |(park_pick & park_stale);
   assign unpark_zero     = park_out[9];
   assign unpark_slot     = park_out[8:5];
   assign unpark_sequence = park_out[4:0];
@@ -854,7 +1067,10 @@ module proxy_engine #(
       if (ctx_hit[i])
         hit_index = hit_index | i[INDEX_WIDTH-1:0];
     end
-    park_in = {hit_index, hold_zero, hold_slot, lookup_sequence};
+    if (tp_wait)
+      park_in = {busy_index, 1'b1, hold_hdr[35:32], hold_hdr[39], hold_hdr[47], hold_hdr[57:53], lookup_sequence};
+    else
+      park_in = {hit_index, 1'b0, 6'd0, hold_zero, hold_slot, lookup_sequence};
   end
 
   assign park_push  = f2u_go & park;
@@ -895,6 +1111,34 @@ module proxy_engine #(
         entry <= entry_new ? park_in : entry_next;
 
       assign park_entries[index*PARK_WIDTH +: PARK_WIDTH] = entry;
+
+      // A reset of either unit makes every parked packet stale, and a STALL
+      // those of its own context. Stale entries leave at once and are dropped.
+      wire                   stale_shift;
+      wire                   stale_kept;
+      wire [INDEX_WIDTH-1:0] stored_index;
+
+      if (index < PARK_DEPTH - 1) begin : g_stale_shift
+        assign stale_shift = park_stale[index+1];
+      end else begin : g_stale_last
+        assign stale_shift = 1'b0;
+      end
+
+      assign stale_kept   = entry_new ? 1'b0 : ((unpark_load & park_shift[index]) ? stale_shift : park_stale[index]);
+      assign stored_index = entry_new ? park_in[PARK_WIDTH-1 -: INDEX_WIDTH]
+                                      : ((unpark_load & park_shift[index]) ? entry_next[PARK_WIDTH-1 -: INDEX_WIDTH]
+                                                                           : entry[PARK_WIDTH-1 -: INDEX_WIDTH]);
+
+      reg stale;
+
+      always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+          stale <= 1'b0;
+        else
+          stale <= stale_kept | halt_all | (stall_mark & (stored_index == hit_index));
+      end
+
+      assign park_stale[index] = stale;
     end
   endgenerate
 
@@ -1050,6 +1294,7 @@ module proxy_engine #(
   wire        out_zero;
   wire [3:0]  out_slot;
   wire [10:0] out_length;
+  wire [3:0]  out_code;
   wire [95:0] built_hdr;
 
   assign answer_out    = answer_entries[answer_head*ANSWER_WIDTH +: ANSWER_WIDTH];
@@ -1066,8 +1311,9 @@ module proxy_engine #(
   assign out_length    = (out_dph & ~out_zero) ? slot_lengths[out_slot*11 +: 11] : 11'd0;
 
   assign built_hdr[31:0]  = {out_address, 20'd0, out_dph ? TYPE_DPH : TYPE_TP};
+  assign out_code         = out_dph ? 4'd0 : ((out_subtype == SUB_STALL) ? CODE_STALL : {2'd0, out_subtype});
   assign built_hdr[63:32] = {6'd0, 4'd0, out_nump & ~out_dph, out_sequence, out_retry, 3'd0,
-                             out_endpoint, out_direction, 5'd0, out_dph ? 2'd0 : out_subtype};
+                             out_endpoint, out_direction, 3'd0, out_code};
   assign built_hdr[95:64] = {21'd0, out_dph ? out_length : 11'd0};
 
   assign tx_from_answers = (answer_count != 4'd0);
@@ -1125,6 +1371,12 @@ module proxy_engine #(
       release_new[read_entry0[8:5]] = 1'b1;
     if (hdr_valid & free_second)
       release_new[read_entry1[8:5]] = 1'b1;
+    if ((hdr_valid | f2u_go) & restart & (hit_count != 2'd0) & ~hit_entry0[9])
+      release_new[hit_entry0[8:5]] = 1'b1;
+    if ((hdr_valid | f2u_go) & restart & (hit_count == 2'd2) & ~hit_entry1[9])
+      release_new[hit_entry1[8:5]] = 1'b1;
+    if (f2u_go & drop_slot)
+      release_new[hold_slot] = 1'b1;
     if (tx_done & done_out[4])
       release_new[done_out[3:0]] = 1'b1;
     release_first = 16'd0;
@@ -1164,7 +1416,7 @@ module proxy_engine #(
       abort_pulse <= 1'b0;
     end else begin
       nrdy_pulse  <= answer & ~answer_dph & (answer_subtype == SUB_NRDY);
-      erdy_pulse  <= (answer & ~answer_dph & (answer_subtype == SUB_ERDY)) | (scan_apply & ~device_side);
+      erdy_pulse  <= (answer & ~answer_dph & (answer_subtype == SUB_ERDY)) | (scan_apply & ~device_side & ~scan_halted);
       miss_pulse  <= count_miss;
       abort_pulse <= commit & ~pl_good;
     end

@@ -167,11 +167,14 @@ module prx #(
     wire [7:0]  far_ack_free_headers;
     wire        far_link_start;
     wire        far_link_reset;
+    wire        far_start_halted;
+    wire        context_held;
     wire        tx_opened_once;
     wire        tx_started_once;
     wire        ack_request;
     wire        ack_nak;
     wire        ack_start;
+    wire        ack_halted;
     wire [7:0]  ack_seq;
     wire [3:0]  ack_epoch;
     wire [7:0]  ack_free_slots;
@@ -378,6 +381,9 @@ module prx #(
         .u2f_free_slots     (u2f_free_slots),
         .f2u_free_valid     (f2u_release_valid),
         .f2u_free_slot      (f2u_release_slot),
+        .far_reset          (far_link_reset),
+        .far_halted         (far_start_halted),
+        .context_held       (context_held),
         .frx_valid          (frx_valid),
         .frx_hdr            (frx_hdr),
         .frx_has_data       (frx_has_data),
@@ -463,6 +469,7 @@ module prx #(
         .ack_request          (ack_request),
         .ack_nak              (ack_nak),
         .ack_start            (ack_start),
+        .ack_halted           (ack_halted),
         .ack_seq              (ack_seq),
         .ack_epoch            (ack_epoch),
         .ack_free_slots       (ack_free_slots),
@@ -525,11 +532,14 @@ module prx #(
         .far_ack_free_headers (far_ack_free_headers),
         .far_link_start       (far_link_start),
         .far_link_reset       (far_link_reset),
+        .far_start_halted     (far_start_halted),
+        .context_held         (context_held),
         .tx_opened_once       (tx_opened_once),
         .tx_started_once      (tx_started_once),
         .ack_request          (ack_request),
         .ack_nak              (ack_nak),
         .ack_start            (ack_start),
+        .ack_halted           (ack_halted),
         .ack_seq              (ack_seq),
         .ack_epoch            (ack_epoch),
         .ack_free_slots       (ack_free_slots),
