@@ -320,6 +320,7 @@ module proxy_engine #(
   wire         no_context;
   wire [N-1:0] select;
   wire         restart_type;
+  wire         control_type;
   wire         restart;
   wire         fresh;
   wire         start_halted;
@@ -420,10 +421,15 @@ module proxy_engine #(
   // sends only once it has cleared the halt. The host side first answers
   // STALL at least once, since SeqNum 0 may also be the next number of a host
   // that has not yet seen the halt. A packet marked stale never restarts one.
+  // Every SETUP starts a control transfer over at SeqNum 0, so endpoint 0
+  // restarts on a local DPH, and at the device side on a forwarded request,
+  // with SeqNum 0. Those contexts hold no queue that a restart could lose.
   assign restart_type = hdr_valid ? (~device_side & (is_dph | is_ack))
                                   : (device_side & ~hold_stale & ~tp_wait & (hold_has_data | is_ack));
-  assign restart      = any_hit & hit_halted & (lookup_sequence == 5'd0) & (device_side | hit_stalled)
-                      & restart_type;
+  assign control_type = hdr_valid ? is_dph : (device_side & ~hold_stale & ~tp_wait & ~hold_has_data & is_ack);
+  assign restart      = any_hit & (lookup_sequence == 5'd0)
+                      & ((hit_halted & (device_side | hit_stalled) & restart_type)
+                         | ((lookup_endpoint == 4'd0) & control_type));
 
   // A new context, or a restarted one, starts from the header's own sequence
   // number. At the host side it starts halted while the unit is lost.
