@@ -162,6 +162,7 @@ module proxy_engine #(
   wire [9:0]       header_left;
   wire             request_ok;
   wire             pool_ok;
+  wire             halt_all;
 
   // f2u holding register
   reg              hold_valid;
@@ -859,7 +860,6 @@ module proxy_engine #(
   // ---------------------------------------------------------------------
   // resets of the far unit
 
-  wire halt_all;
   reg  held;
 
   // After our own reset we can't tell which endpoints lost data, so the far
