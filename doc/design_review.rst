@@ -111,9 +111,9 @@ pipeline model (``model/context_pipeline.m``).
        next boundary by a retry or Recovery was also stamped against the
        wrong boundary.
      - Medium
-     - The counter is read ahead by the fixed latency to the pin, each ITP
-       carries its own bus interval index, and a retried ITP is stamped
-       again.
+     - The counter is read ahead by the fixed latency to the pin, and every
+       transmission, a retry included, is stamped against the latest
+       boundary (second review, case S3).
      - The final revision's ITP run, at both ends of the interval, with a
        retry and a Recovery. It comes with the final revision's testbench
        patches, and the base testbench has no ITP run.
@@ -148,3 +148,78 @@ pipeline model (``model/context_pipeline.m``).
      - Low
      - Figures corrected, with the capture register at the pin as planned.
      - Slow-corner setup in sign-off.
+
+Second review
+-------------
+
+A second review, after RTL freeze, worked six more cases through the plan and
+the requirements by reading. Three of them held and are listed below. The
+first two were run as directed bench runs on the frozen RTL, where they
+failed, and were then fixed in the specification and the RTL. The third
+concerns the final revision, which is not built yet, so its rule went into
+the specification and its case into the final revision's test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A TP from the fiber overtook data of its own endpoint. At the device
+       side the host's STATUS, or a control read's request, went to the
+       device at once while OUT data of endpoint 0 still waited behind a
+       device NRDY, and at the host side a device's STALL reached the host
+       ahead of IN data queued before it. The case as written, a host-side
+       STATUS crossing the fiber ahead of its SETUP, cannot happen, because
+       a DPH is acknowledged locally only once it holds a far slot, and
+       frames cross in the order in which they were forwarded.
+     - High
+     - A TP from the fiber waits in the parking queue while a context of its
+       device and endpoint holds queued or parked data, and leaves once that
+       context's queue is empty.
+     - Bench run ``control_order``, both sides, with the data in the
+       context queue alone and with packets parked.
+   * - S2
+     - A core reset lost acknowledged data without a word to the host. OUT
+       packets that the host side had acknowledged were lost with its
+       buffer, the host went on with the next SeqNum, and the device never
+       saw the missing packets. The far unit kept its stale contexts, so the
+       endpoint was left stuck once the host restarted it.
+     - High
+     - Endpoints other than 0 are halted on a reset of either unit. The far
+       unit reports with a HALTED flag in its START_ACK that it held
+       contexts, the host side answers a halted endpoint with STALL, and both
+       units restart the endpoint on the host's SeqNum 0 after the clear.
+       Endpoint 0 restarts on every SeqNum 0, as each SETUP starts over.
+     - Bench run ``reset_loss``, with a reset of each unit, and ``epoch``.
+   * - S3
+     - An ITP held past the next bus interval boundary by Recovery was
+       stamped against its own interval. Held 200 us, its delta of 12,000
+       units wraps in the 13-bit field to 3,808, 136.5 us too early. Any
+       ITP held more than 11.5 us past the next boundary fails.
+     - High
+     - Every transmission is stamped against the latest boundary, with
+       that boundary's index and the CRC-16 corrected for both fields.
+     - Not built yet. The final revision's ITP run, with an ITP held by
+       Recovery for 200 us, is in its test plan (the specification, section
+       Final revision).
+
+The other three cases did not hold for the plan, and the design was left as
+it was. Each now has a directed bench run that passes on the frozen RTL.
+
+* A drop of the fiber link without a reset neither loses nor duplicates a
+  frame. The START_ACK carries the receiver's last accepted frame number, and
+  the sender resends from the next one under the same numbers (bench run
+  ``link_drop``).
+* Far credits are not returned in ACKs to new frames alone. The receiver also
+  sends an ACK at least every 256 core cycles, so a freed slot reaches the
+  sender even when the first ACK that carries it is lost (bench run
+  ``credit_return``).
+* The prefetch pool cannot be taken by one endpoint. This build has 8
+  contexts, a context prefetches at most one packet beyond its last
+  forwarded request, a waiting request goes ahead of any prefetch, and two
+  slots stay free after every prefetch (bench run ``prefetch_fair``).

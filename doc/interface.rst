@@ -576,6 +576,107 @@ parking queue (see Match port and commit port).
   and its slot is freed when the LGOOD for its DPH arrives. Any other header
   is delivered to the local side as it is.
 
+TPs behind the data of their endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A TP from the fiber must not overtake data of its own device and endpoint
+that still waits in this unit. An f2u header of Type TP for DevAddr X and
+EpNum E therefore waits while a context of X and E, of either direction,
+holds f2u data packets in its queue or has packets parked. It waits in the
+parking queue behind those packets and leaves once that context's queue is
+empty and no older entry of the context is parked. It is then matched again
+as if it had just arrived. ITPs and LMPs never wait.
+
+At the device side a queued OUT packet leaves the queue when the device's TP
+ACK acknowledges it. For example, the host sends SETUP, then two OUT data
+packets and the STATUS of a control write on endpoint 0, all acknowledged
+locally at the host side. The device answers NRDY to the first data packet.
+The STATUS reaches the device only once the device has sent ERDY, taken both
+data packets and acknowledged the second. The same holds for a forwarded IN
+request, so a control read's request never reaches the device ahead of its
+SETUP. At the host side queued IN packets leave when the host acknowledges
+them, so a STALL from the device reaches the host after the data that the
+device sent before it.
+
+A TP that has waited is rebuilt when it leaves: Type TP, the DevAddr and
+EpNum of the context that it waited for, and its own SubType, Dir, Retry,
+SeqNum and NumP. Its other bits are 0, while a TP that did not wait is
+delivered as it is.
+
+Halted endpoints
+~~~~~~~~~~~~~~~~
+
+A core reset of either unit loses packets that the host has already seen
+acknowledged, and the host must learn of it. Endpoints that may have lost
+data are therefore halted, and the host side answers them with TP STALL until
+the host clears the halt, which restarts the endpoint at SeqNum 0. Endpoint 0
+is never halted, because every SETUP restarts a control transfer.
+
+A context of an endpoint other than 0 is halted in these cases:
+
+* the unit takes a LINK_START with the RESET flag (the far unit has been
+  reset). Every such context is halted, and every packet in the parking queue
+  is marked stale. At the device side the requests, asks, prefetch marks and
+  owed NRDYs of the halted contexts are dropped as well.
+* a host-side unit takes a START_ACK with the HALTED flag (see Frame format).
+  The far unit held contexts when this unit was reset, so the host side
+  halts every context it holds, marks the parked packets stale and sets its
+  lost flag. While the flag is set, every new context of an endpoint other
+  than 0 starts halted. Only a core reset clears the flag.
+* a TP STALL for the context's key passes the unit, from the device at the
+  device side or toward the host at the host side. Packets of that context in
+  the parking queue are marked stale. At the host side the host has seen the
+  STALL, so the context is also marked stalled.
+
+A stale packet leaves the parking queue at once and is dropped, and its slot
+is freed. A halted context is handled as follows.
+
+.. list-table:: Headers for a halted context
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Side
+     - Header
+     - Outcome
+   * - Host
+     - DPH or TP ACK from the host, stalled context, SeqNum 0
+     - The context restarts: it is handled as a new context, its queued
+       packets are freed, and halted and stalled are cleared
+   * - Host
+     - Any other DPH or TP ACK from the host
+     - Answered with TP STALL (SeqNum of the header, NumP 0), the context is
+       marked stalled. A DPH's payload is dropped, and nothing is forwarded
+   * - Host
+     - DATA from the fiber
+     - Dropped, and its slot is freed
+   * - Host
+     - Idle cycle, ``nrdy_sent`` set
+     - TP STALL in place of the ERDY that the host waits for, and the
+       context is marked stalled
+   * - Device
+     - DATA or forwarded TP ACK from the fiber with SeqNum 0, not stale
+     - The context restarts as above
+   * - Device
+     - Any other DATA or forwarded TP ACK
+     - Dropped, a DATA frame's slot is freed
+   * - Device
+     - DPH from the device
+     - Dropped without an answer
+   * - Device
+     - TP ACK, NRDY or ERDY from the device
+     - Ignored
+
+The host side answers STALL at least once before it takes SeqNum 0 as a
+restart, because SeqNum 0 may also be the next number of a host that has not
+yet seen the halt. After the STALL the host holds no flow-control credit for
+the endpoint, so its next data header follows the clear. For example, the
+host-side unit is reset while OUT packets 5 to 8 of endpoint 1, already
+acknowledged, wait for the fiber. The far unit takes the flagged LINK_START,
+halts its context of endpoint 1 and answers with HALTED. Back in U0 the host
+sends packet 9, and the host side, which now starts every new context halted,
+answers STALL. The host clears the halt and sends packet 0, and both units
+restart the endpoint.
+
 Answers that wait for room
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -592,7 +693,7 @@ clears the context's flags.
 Every answer to the local side is rebuilt from the context. DW0 holds Type and
 DevAddr, DW1 holds SubType, Dir, EpNum, Retry, SeqNum and NumP, and DW2 holds
 DataLength for a DPH. Every other bit is 0. NumP is 1 in every TP except the
-device-side ACK that asks for no prefetch, where it is 0.
+device-side ACK that asks for no prefetch and TP STALL, where it is 0.
 
 Queues and LCRD
 ~~~~~~~~~~~~~~~
@@ -702,8 +803,9 @@ before the end word.
        sender has been reset.
    * - ACK
      - 0x02
-     - One word. Symbol 0 flags (bit 0 NAK, bit 1 START_ACK), symbol 1
-       ``ack_seq``, symbol 2 free slots, symbol 3 free headers.
+     - One word. Symbol 0 flags (bit 0 NAK, bit 1 START_ACK, bit 2
+       HALTED), symbol 1 ``ack_seq``, symbol 2 free slots, symbol 3 free
+       headers.
    * - HDR
      - 0x03
      - Three words, the USB header DW0 to DW2
@@ -743,6 +845,10 @@ transmitter that is still starting forgets them too. Either numbers its next
 frames from 0. A unit that has been reset answers a flagged LINK_START only
 after it has sent its own first LINK_START, and an unflagged one only after
 its own session has opened.
+
+A START_ACK that answers a LINK_START with the RESET flag carries HALTED
+when its sender held a context of an endpoint other than 0 as it took that
+LINK_START. It has just halted those contexts (see Halted endpoints).
 
 A sender that takes START_ACK frees its unacknowledged frames up to
 ``ack_seq`` and resends the rest from ``ack_seq`` + 1 under the new epoch,
@@ -994,6 +1100,16 @@ resource in the same cycle, and the outcome.
        header can be matched in a commit's cycle. It sees the committed value
        (bypass), and the commit's answer enters the answer queue ahead of the
        match's.
+   * - Parking queue
+     - A TP from the fiber and data of its device and endpoint that waits in
+       a context queue or is parked
+     - The TP is parked behind the data and leaves once that context's
+       queue is empty and nothing older of it is parked.
+   * - Context
+     - A halt by a flagged LINK_START or a START_ACK with HALTED, and a
+       header match in the same cycle
+     - Both take effect. The context keeps the match's update and is halted
+       as well.
    * - Hold register
      - A parked packet whose context has room and a new f2u header
      - The parked packet is taken first. The new header waits in the fiber
@@ -1210,8 +1326,23 @@ testbench run unless the run is named.
 * At a USB link restart the transmitter resends every header without an
   LGOOD, including headers that the partner had already taken, and the
   partner does the same. Such a header can reach the far proxy twice.
-* ``request_pending`` has no timeout. If a fiber session restart loses a
-  forwarded IN request, the host is left waiting for an ERDY.
+* ``request_pending`` has no timeout. A forwarded IN request is lost only
+  when the far unit is reset, and the host then gets STALL in place of its
+  ERDY (see Halted endpoints), so no bench run has found a request that waits
+  for good.
+* After a START_ACK with HALTED the host side keeps its lost flag until the
+  next core reset. An endpoint that is first used after that, even one that
+  lost nothing, is answered STALL once and must be cleared by the host.
+* A TP that waits behind a prefetched IN packet which the host never reads,
+  for example a STALL that the device sends after the end of a transfer,
+  waits until the host reads that endpoint again.
+* Control transfers are carried as endpoint 0 data and TPs without rules of
+  their own. The header layout has no Setup flag, so a SETUP is not told
+  apart from OUT data. A SETUP's SeqNum 0 does not restart the context of
+  endpoint 0, so the second control transfer with a data stage is answered
+  with a retry. A TP ACK from the device on endpoint 0, such as the answer
+  to a STATUS, is taken as the acknowledgement of OUT data and is not
+  forwarded.
 * Contexts are released only by a core reset. Once ``EP_CONTEXTS`` endpoints
   have been seen, every further endpoint passes through without local
   answers and works only end to end, at the pace of the fiber round trip.

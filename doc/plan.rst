@@ -629,19 +629,24 @@ are prefetched at once. Each context is a row of flops.
      - 1
      - The device has been asked for a packet that has not yet arrived
        (device side)
+   * - Halted, stalled
+     - 2
+     - The endpoint may have lost data in a reset, or its device has sent
+       STALL. The host has been answered STALL since (host side)
    * - f2u packet queue
      - 2 + 2 x 10
      - Count, then slot, SeqNum and a zero-length flag of up to two
        packets, in order
 
-One context is therefore 49 flops, 392 at 8 contexts and 1,176 at 24. All
+One context is therefore 51 flops, 408 at 8 contexts and 1,224 at 24. All
 contexts share a table of the 16 f2u slots' payload lengths (176 flops) and
-a parking queue of eight f2u data packets, each entry holding its context
-index, slot, SeqNum and a zero-length flag. The match compares the 12-bit key of a header with every valid
+a parking queue of eight entries. Each entry holds a context index, a stale
+flag and either an f2u data packet (slot, SeqNum and a zero-length flag) or a
+TP that waits for the data of its endpoint (SubType, Dir, Retry, NumP and
+SeqNum). The match compares the 12-bit key of a header with every valid
 context, selects the hit, reads its fields, computes the update and writes it
 back, all in one cycle, so that a header in the next cycle already sees the
-new value. There is one
-match port. The u2f stream has fixed priority there, because it carries the
+new value. There is one match port. The u2f stream has fixed priority there, because it carries the
 latency bound, and an f2u header is matched at most one cycle after it
 arrives. An f2u data packet whose context queue is full waits in the parking
 queue, behind the match, so it never holds the match port. A separate commit
@@ -737,12 +742,21 @@ the answer queue has room and the parking queue is not full, and an f2u data
 packet whose context queue is full is parked behind the match and matched
 again when it leaves.
 
+The rules added after RTL freeze for TPs that wait behind the data of their
+endpoint and for halted endpoints (Sounding-PRX interface, sections TPs behind
+the data of their endpoint and Halted endpoints) are in neither model. The
+message model leaves out header-only frames and the proxy, and the pipeline
+model has no parking queue. The bench runs ``control_order`` and
+``reset_loss`` cover them.
+
 RTL freeze
 ----------
 
 RTL frozen at commit ``a23b0ee`` (2026-12-20), once all twelve bench runs
 passed on it. From here on an RTL change needs a reason from a report, a review
-or a failing test, and its commit message names that reason. The outline that
+or a failing test, and its commit message names that reason. The second
+review of the plan (see the design review) led to the only changes since, in
+the proxy and the ACK frame's flags. The outline that
 the frozen netlist gives at 50% utilization is stated in the table below and
 joins the block's limits.
 
@@ -774,11 +788,25 @@ cycle and 7,500 units per bus interval, within the 13-bit field.
 The delta and the matching CRC-16 correction are written in the last
 transmit stage ahead of the scrambler. The counter is read ahead by the fixed
 number of cycles from that stage to the pin, so the delta is that of the cycle
-in which the ITP's first symbol is at ``usb_tx_data``. Each ITP carries the
-index of its own bus interval, so one that is held past the next boundary by a
-retry or by Recovery is still stamped against its own interval, and a retried
-ITP is stamped again. The testbench checks every delta to within one unit of
-the actual start of transmission, at both ends of the interval.
+in which the ITP's first symbol is at ``usb_tx_data``.
+
+An ITP is always stamped against the latest boundary, at each transmission.
+The last transmit stage writes the current bus interval index together with
+the delta and corrects the CRC-16 for both fields, so the delta never exceeds
+7,500 units. An ITP queued at the boundary of interval n and held by Recovery
+until 200 us after it therefore leaves with index n + 1 and a delta of 4,500
+units (75 us). Stamped against its own interval it would need 12,000 units,
+which wraps in the 13-bit field to 3,808 and tells the device a time 136.5 us
+too early. A retried ITP is stamped again in the same way.
+
+The final revision's testbench checks every regenerated ITP at the pins. Its
+delta must lie within one unit of the actual start of transmission, measured
+from the latest boundary, and its index must be that boundary's. The ITP run
+covers an ITP sent at the start and at the end of an interval, one resent
+after LRTY, and one held by Recovery for 200 us past its boundary. That ITP
+leaves 75 us after the next boundary, well beyond the 11.5 us from which a
+delta stamped against its own interval (8,191 units at most, 136.5 us) would
+overflow.
 
 The final revision keeps the base outline, pins, macros and grid. Its RTL and
 testbench changes are patches that make applies to a copy, and it is placed
