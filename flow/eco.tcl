@@ -74,16 +74,23 @@ set before [cell_state]
 global_route -start_incremental
 
 # Slew and load limits first, since detailed routes run longer than their global routes, then
-# functional setup and hold, then hold in shift mode, where both clock pins carry one clock
-# and the crossings' hold checks come back.
+# functional setup and hold, then shift mode, where both clock pins carry one clock and the
+# crossings' hold checks come back. In shift mode pcs_rst_n reaches the lane registers through
+# the bypassed synchronizers under its 8 ns bound, and a buffer chain that the functional
+# repairs left on that net can miss it. Those repairs share the reset gates ahead of each
+# crossing FIFO, so functional setup and hold are repaired once more afterwards.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $eco_shift_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+report_stage eco_shift
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 global_connect
 
 # Only new and resized cells move: the rest are locked while they are legalized.

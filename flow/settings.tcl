@@ -131,3 +131,8 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # ECO on the routed database
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+
+# Sign-off times the slow corner with 1.12 times the extracted wire capacitance. The shift-mode
+# bound on pcs_rst_n runs almost all in wire, from the north pin to both side columns, and read
+# 0.2 ns later there than in the flow (sign-off new-slack: -0.102 ns where the flow had +0.095).
+set eco_shift_setup_margin 0.35
