@@ -443,6 +443,11 @@ data packet of an endpoint is therefore always in sequence. If no context is
 free, the header passes through without a local answer and is counted in
 ``CONTEXT_MISSES``. A context is released only by a core reset.
 
+Every SETUP starts a control transfer over at SeqNum 0. A DPH with SeqNum 0 on
+endpoint 0 from the local side, and at the device side a forwarded TP ACK with
+SeqNum 0 on endpoint 0, therefore restart their context, which is then handled
+as a new one. Such a context holds no queue, so the restart loses nothing.
+
 Match port and commit port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -625,8 +630,10 @@ A context of an endpoint other than 0 is halted in these cases:
   than 0 starts halted. Only a core reset clears the flag.
 * a TP STALL for the context's key passes the unit, from the device at the
   device side or toward the host at the host side. Packets of that context in
-  the parking queue are marked stale. At the host side the host has seen the
-  STALL, so the context is also marked stalled.
+  the parking queue are marked stale. The STALL answers whatever the context
+  waited for, so its owed ERDY, pending request and ask are cleared. At the
+  host side the host has seen the STALL, so the context is also marked
+  stalled.
 
 A stale packet leaves the parking queue at once and is dropped, and its slot
 is freed. A halted context is handled as follows.
@@ -651,8 +658,8 @@ is freed. A halted context is handled as follows.
      - Dropped, and its slot is freed
    * - Host
      - Idle cycle, ``nrdy_sent`` set
-     - TP STALL in place of the ERDY that the host waits for, and the
-       context is marked stalled
+     - TP STALL in place of the ERDY that the host waits for (SeqNum =
+       expected, NumP 0), and the context is marked stalled
    * - Device
      - DATA or forwarded TP ACK from the fiber with SeqNum 0, not stale
      - The context restarts as above
@@ -882,7 +889,8 @@ Receiver
 A HDR or DATA frame is accepted only if its CRC is good, its epoch is current
 and its sequence number is the expected one, and then expected is advanced. A
 DATA frame that ends with EDB is accepted in sequence, but its header and
-payload are discarded. Any other frame is discarded, and the first discard
+payload are discarded. Any other frame is discarded, an ACK or LINK_START with
+a bad CRC included, and the first discard
 after progress sends an ACK with NAK and ``ack_seq`` = expected - 1.
 
 The receiver sends an ACK (``ack_seq`` = expected - 1, with the free slots
@@ -1328,21 +1336,29 @@ testbench run unless the run is named.
   partner does the same. Such a header can reach the far proxy twice.
 * ``request_pending`` has no timeout. A forwarded IN request is lost only
   when the far unit is reset, and the host then gets STALL in place of its
-  ERDY (see Halted endpoints), so no bench run has found a request that waits
-  for good.
+  ERDY (see Halted endpoints).
 * After a START_ACK with HALTED the host side keeps its lost flag until the
   next core reset. An endpoint that is first used after that, even one that
   lost nothing, is answered STALL once and must be cleared by the host.
 * A TP that waits behind a prefetched IN packet which the host never reads,
   for example a STALL that the device sends after the end of a transfer,
   waits until the host reads that endpoint again.
-* Control transfers are carried as endpoint 0 data and TPs without rules of
-  their own. The header layout has no Setup flag, so a SETUP is not told
-  apart from OUT data. A SETUP's SeqNum 0 does not restart the context of
-  endpoint 0, so the second control transfer with a data stage is answered
-  with a retry. A TP ACK from the device on endpoint 0, such as the answer
-  to a STATUS, is taken as the acknowledgement of OUT data and is not
-  forwarded.
+* Control transfers have few rules of their own. The header layout has no
+  Setup flag, so a SETUP is told apart from OUT data only by its SeqNum 0.
+  The host's TP ACK with SeqNum 0 on endpoint 0, the first request of a
+  control read, does not restart the host side's context, whose queue may
+  still hold a prefetched packet of the transfer before. A TP ACK from the
+  device on endpoint 0, such as the answer to a STATUS, is taken as the
+  acknowledgement of OUT data and is not forwarded.
+* At the device side a halted context restarts on any DATA frame with
+  SeqNum 0 that did not sit in the parking queue. A frame that the host
+  side forwarded before the host saw the STALL, and whose SeqNum happens to
+  be 0, is therefore taken for the restart.
+* A restart drops nothing that arrives after it. An IN packet sent by the
+  device side before its halt and still on the fiber when the host restarts
+  the endpoint would join the restarted queue ahead of packet 0, and the
+  host would then get NRDY for good. The reset rules make such a frame
+  stale or drop it, and no bench run has produced one from the RTL.
 * Contexts are released only by a core reset. Once ``EP_CONTEXTS`` endpoints
   have been seen, every further endpoint passes through without local
   answers and works only end to end, at the pace of the fiber round trip.

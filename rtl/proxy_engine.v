@@ -613,10 +613,14 @@ module proxy_engine #(
           answer_slot         = read_entry0[8:5];
         end
       end else begin
-        // A STALL from the device halts its context on the way across.
+        // A STALL from the device halts its context on the way across, and
+        // answers whatever the context still waited for.
         stall_mark    = is_stall & any_hit;
         write_context = stall_mark;
         new_halted    = 1'b1;
+        new_nrdy      = 1'b0;
+        new_request   = 1'b0;
+        new_asked     = 1'b0;
         forward       = 1'b1;
       end
     end else if (f2u_go) begin
@@ -677,6 +681,9 @@ module proxy_engine #(
         write_context   = stall_mark;
         new_halted      = 1'b1;
         new_stalled     = ~device_side;
+        new_nrdy        = 1'b0;
+        new_request     = 1'b0;
+        new_asked       = 1'b0;
       end
     end
   end
