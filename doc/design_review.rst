@@ -6,7 +6,7 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it, recomputed its budgets and reported the faults that they
 could show. Every finding was fixed in the plan, and the table below keeps the
 failing case, the fix and the test or run that covers it. Bench runs are named
-as in the testbench, and every one of them passes at the frozen RTL. The two
+as in the testbench, and every one of them passes on the current RTL. The two
 protocol models are the message model (``model/long_link.m``) and the
 pipeline model (``model/context_pipeline.m``).
 

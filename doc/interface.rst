@@ -1370,11 +1370,12 @@ testbench run unless the run is named.
 * The longest run without a SKP word is 284 words, because a data packet is
   never split and waits 20 cycles before it starts. The plan first aimed at
   160 words.
-* The parking queue holds eight f2u data packets. While it is full, for
-  example when more than ten OUT packets wait for one device that has
-  answered NRDY, the fiber receiver hands over no f2u header until one
-  leaves. The ``flow_control`` run holds only two OUT packets behind a
-  device's NRDY, so no testbench run parks a packet yet.
+* The parking queue holds eight entries, f2u data packets and TPs that
+  wait for their endpoint. While it is full, for example when more than ten
+  OUT packets wait for one device that has answered NRDY, the fiber receiver
+  hands over no f2u header until one leaves. The ``control_order`` run parks
+  four OUT packets and a STATUS behind one device's NRDY, and no testbench
+  run fills the queue.
 * A prefetch asked at a commit and a request asked at an f2u header's match
   in the same cycle are each checked against the far header credit of the
   cycle before, so with one header credit left both are asked. The device's
