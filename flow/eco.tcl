@@ -22,7 +22,15 @@ report_stage eco_before
 
 # SRAM read clocks on the extracted wires. The route stage balanced them on global routes, and
 # a clock pin that now leads its capture registers by more than balance_lead_max gets the delay
-# cell that brings its lead nearest the target.
+# cell that brings its lead nearest the target. A pin that now lags behind a delay cell of the
+# route stage gets a faster cell in its place, the slowest that leads again. The extracted lead
+# moved by up to 0.22 ns from the global-route estimate (run base4).
+# distance of a lead from the window, with balance_lead_min as its lower edge, and from the target
+proc lead_miss {lead} {
+    list [expr {max(0.0, $::balance_lead_min - [lindex $lead 0], [lindex $lead 1] - $::balance_lead_max)}] \
+        [expr {abs([tcl::mathop::+ {*}$lead] / 2 - $::balance_lead_target)}]
+}
+
 proc sram_clock_delay {sram} {
     set port [expr {[[$sram getMaster] getName] eq $::queue_master ? "B" : "A"}]
     set registers {}
@@ -34,31 +42,79 @@ proc sram_clock_delay {sram} {
     set clock_iterm [$sram findITerm ${port}_CLK]
     set lead [sram_lead $clock_iterm $registers]
     set text "[$sram getName] [lead_text $lead]"
+    set driver [net_driver [$clock_iterm getNet]]
+    if {[lindex $lead 0] < 0.0 && $driver ne "" && [string match sram_clock_delay* [$driver getName]]} {
+        set best ""
+        $driver setDoNotTouch 0
+        foreach master $::balance_faster_cells {
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            set candidate [sram_lead $clock_iterm $registers]
+            if {$best eq "" || [lindex $candidate 0] >= 0.0} {
+                set best $master
+            }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $best]
+        set lead [sram_lead $clock_iterm $registers]
+        if {[lindex $lead 0] < 0.0} {
+            set name [$driver getName]
+            set upper [[$driver findITerm A] getNet]
+            remove_buffers $name
+            lappend ::sram_clock_nets $upper
+            set lead [sram_lead $clock_iterm $registers]
+            append text ", its delay cell $name taken out [lead_text $lead]"
+        } else {
+            $driver setDoNotTouch 1
+            lappend ::sram_clock_cells $driver
+            append text ", its delay cell now $best [lead_text $lead]"
+        }
+    }
+
+    # A pin that still lags moves up its branch, as at the route stage.
+    set driver [net_driver [$clock_iterm getNet]]
+    if {[lindex $lead 0] < 0.0 && $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        set old [$clock_iterm getNet]
+        set upper [[$driver findITerm A] getNet]
+        $clock_iterm disconnect
+        $clock_iterm connect $upper
+        lappend ::sram_clock_nets $old $upper
+        set lead [sram_lead $clock_iterm $registers]
+        append text ", on [$upper getName] [lead_text $lead]"
+    }
     if {[lindex $lead 1] > $::balance_lead_max} {
+        set best [list none {*}[lead_miss $lead]]
         set location [lmap value [lrange [$clock_iterm getAvgXY] 1 2] {expr {$value / double($::dbu)}}]
         set cell [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [sta::db_to_sta_pin $clock_iterm] \
             -location $location -buffer_name sram_clock_eco -net_name sram_clock_eco]
-        set best ""
-        foreach master {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
+        foreach master {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
             $cell swapMaster [[ord::get_db] findMaster $master]
-            set candidate [sram_lead $clock_iterm $registers]
-            set miss [expr {abs([tcl::mathop::+ {*}$candidate] / 2 - $::balance_lead_target)}]
-            if {$best eq "" || $miss < [lindex $best 1]} {
-                set best [list $master $miss]
+            set miss [lead_miss [sram_lead $clock_iterm $registers]]
+            if {[lindex $miss 0] < [lindex $best 1]
+                || ([lindex $miss 0] == [lindex $best 1] && [lindex $miss 1] < [lindex $best 2])} {
+                set best [list $master {*}$miss]
             }
         }
-        $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-        set_dont_touch [sta::db_to_sta_inst $cell]
+        if {[lindex $best 0] eq "none"} {
+            remove_buffers [$cell getName]
+        } else {
+            $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            set_dont_touch [sta::db_to_sta_inst $cell]
+        }
         set lead [sram_lead $clock_iterm $registers]
         append text ", behind [lindex $best 0] [lead_text $lead]"
     }
     puts "sram clocks: $text"
 }
+set sram_clock_cells {}
+set sram_clock_nets {}
 set dbu [$block getDefUnits]
-foreach sram [$block getInsts] {
-    if {[[$sram getMaster] getName] in [list $bank_master $queue_master]} {
-        sram_clock_delay $sram
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [list $bank_master $queue_master]} {
+        lappend srams $inst
     }
+}
+foreach sram $srams {
+    sram_clock_delay $sram
 }
 
 # placement and masters before the repair
@@ -98,7 +154,7 @@ set unchanged {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && $inst ni $sram_clock_cells} {
         $inst setPlacementStatus LOCKED
         lappend unchanged $inst
     }
@@ -122,6 +178,17 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach inst $sram_clock_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net $sram_clock_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]

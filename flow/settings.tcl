@@ -108,6 +108,8 @@ set cts_cluster_diameter 100
 set balance_lead_min 0.02
 set balance_lead_target 0.1
 set balance_lead_max 0.2
+# A lagging SRAM clock in the ECO tries these in place of its delay cell, fastest first.
+set balance_faster_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 set balance_delay_chains {
     sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
     {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1} {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
