@@ -79,12 +79,7 @@
    "+test=flow_control",
    "+test=prefetch",
    "+test=epoch",
-   "+test=registers",
-   "+test=control_order",
-   "+test=link_drop",
-   "+test=credit_return",
-   "+test=prefetch_fair",
-   "+test=reset_loss"
+   "+test=registers"
   ],
   "defines": [
    "FUNCTIONAL"
