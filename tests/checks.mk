@@ -15,8 +15,8 @@ endif
 CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_NETLIST ?= build/$(VARIANT)/final.v
 SCAN_CHAIN_REPORT ?= build/$(VARIANT)/logs/scan_stitch.log
-CLOCK_DEF ?= build/$(VARIANT)/finish.def
-CLOCK_SPEF ?=
+CLOCK_DEF ?= build/$(VARIANT)/final.def
+CLOCK_SPEF ?= build/$(VARIANT)/eco.spef
 
 # kit models: every cell, and the two SRAMs with their behavioural cores
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -110,7 +110,7 @@ case-scan-shift:
 case-clock-report:
 	@mkdir -p $(CASES_BUILD)
 	@OUT=$(CASES_BUILD)/clock_lag.def openroad -exit tests/cases/checks/clock_lag.tcl > $(CASES_BUILD)/clock_lag.log 2>&1
-	@! $(MAKE_CHECK) check-clock-report CLOCK_DEF=$(CASES_BUILD)/clock_lag.def CLOCK_SDC=tests/cases/checks/clock_lag.sdc \
+	@! $(MAKE_CHECK) check-clock-report CLOCK_DEF=$(CASES_BUILD)/clock_lag.def CLOCK_SPEF= CLOCK_SDC=tests/cases/checks/clock_lag.sdc \
 		CHECKS_BUILD=$(CASES_BUILD) > $(CASES_BUILD)/clock_report.out 2>&1
 	@grep -q '^clock_report: FAIL u_bank: A_CLK at [0-9.]* ns leads 2 capture registers by -' $(CASES_BUILD)/clock_report.out
 	@grep '^clock_report: FAIL u_bank' $(CASES_BUILD)/clock_report.out
