@@ -69,16 +69,25 @@ proc sram_clock_delay {sram} {
         }
     }
 
-    # A pin that still lags moves up its branch, as at the route stage.
-    set driver [net_driver [$clock_iterm getNet]]
-    if {[lindex $lead 0] < 0.0 && $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        set old [$clock_iterm getNet]
+    # A pin that still lags moves up its branch, as at the route stage, to the first net that
+    # has room for it under the fanout limit.
+    set old [$clock_iterm getNet]
+    set upper $old
+    while {[lindex $lead 0] < 0.0} {
+        set driver [net_driver $upper]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
         set upper [[$driver findITerm A] getNet]
+        if {[llength [$upper getITerms]] + 1 > $::cts_cluster_size + 1} {
+            continue
+        }
         $clock_iterm disconnect
         $clock_iterm connect $upper
         lappend ::sram_clock_nets $old $upper
         set lead [sram_lead $clock_iterm $registers]
         append text ", on [$upper getName] [lead_text $lead]"
+        break
     }
     if {[lindex $lead 1] > $::balance_lead_max} {
         set best [list none {*}[lead_miss $lead]]
