@@ -1128,12 +1128,12 @@ resource in the same cycle, and the outcome.
        context queue has room, so the packets of one endpoint join its
        queue in the order in which they arrived.
    * - Slot pool
-     - A prefetch asked at a commit and a request asked at an f2u header's
-       match in the same cycle
-     - Both are asked. Each is checked against the counts of the cycle
-       before, which for the slots gives the outcome of the prefetch going
-       first. The far header credit is checked for each alone (see Known
-       limitations).
+     - An ask at a commit (a prefetch, or the retry of a failed payload) and
+       a request asked at an f2u header's match in the same cycle
+     - The commit asks first. The request is asked in the same cycle only if
+       the counts of the cycle before leave room for both, in the u2f slots,
+       the far slot credit and the far header credit. Otherwise it waits as a
+       pending request and is asked in a later idle cycle.
    * - Answer queue
      - An answer from a match and a commit's answer
      - Both enter in the same cycle, the commit's first. An answer held back
@@ -1376,9 +1376,6 @@ testbench run unless the run is named.
   hands over no f2u header until one leaves. The ``control_order`` run parks
   four OUT packets and a STATUS behind one device's NRDY, and no testbench
   run fills the queue.
-* A prefetch asked at a commit and a request asked at an f2u header's match
-  in the same cycle are each checked against the far header credit of the
-  cycle before, so with one header credit left both are asked. The device's
-  second packet then finds no far header credit and is dropped without an
-  answer. It needs a far unit whose header queue has one free entry left
-  while three of its slots are free, and no testbench run reaches it.
+* The ask that retries a failed payload from the device is made at the
+  commit without a check of the slots and credits. With none left, the
+  resent packet is dropped without an answer. No bench run reaches it.

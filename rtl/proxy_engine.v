@@ -161,6 +161,8 @@ module proxy_engine #(
   wire [7:0]       local_left;
   wire [9:0]       header_left;
   wire             request_ok;
+  wire             request_ok_match;
+  wire             commit_ask;
   wire             pool_ok;
   wire             halt_all;
 
@@ -669,9 +671,9 @@ module proxy_engine #(
         if (!read_halted) begin
           new_nrdy       = 1'b0;
           new_prefetched = 1'b0;
-          new_request    = ~request_ok;
-          new_asked      = read_asked | request_ok;
-          answer         = request_ok;
+          new_request    = ~request_ok_match;
+          new_asked      = read_asked | request_ok_match;
+          answer         = request_ok_match;
         end
       end else begin
         // A STALL on its way to the host halts its context. The host has
@@ -716,6 +718,13 @@ module proxy_engine #(
                     & ~header_left[9] & (header_left != 10'd0);
   assign pool_ok    = request_ok & (slot_left[6:0] > 7'd2) & (local_left[6:0] > 7'd2);
 
+  // A commit can ask in the same cycle as a forwarded request, and both read the counts of the
+  // cycle before. The request is then asked only if those leave room for two, and otherwise
+  // waits for the idle-cycle scan.
+  assign request_ok_match = request_ok
+                          & (~commit_ask | ((slot_left[6:0] > 7'd1) & (local_left[6:0] > 7'd1)
+                                            & (header_left[8:0] > 9'd1)));
+
   // ---------------------------------------------------------------------
   // commit port
 
@@ -728,7 +737,6 @@ module proxy_engine #(
   reg [4:0] payload_accepted;
 
   wire      commit_prefetch;
-  wire      commit_ask;
   wire [ANSWER_WIDTH-1:0] commit_answer;
 
   always @(*) begin

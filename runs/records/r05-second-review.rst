@@ -97,6 +97,25 @@ answer.
      - -1.50 ns
      - -1.58 ns
 
+The far header credit taken twice
+---------------------------------
+
+A race listed since RTL freeze, found by reading, got a directed part of its
+own, ``credit_race``, which runs after ``prefetch_fair`` in the ``prefetch``
+run. The far unit's header queue is cut to two entries, and a forwarded IN
+request is swept in 49 steps of one pcs_clk cycle across the end of a
+prefetching payload. On the RTL before the fix, step 27 reached the case:
+
+::
+
+    credit_race step 27: prefetch and request asked 5 pcs cycles apart with one far header credit
+    BENCH FAIL prefetch 727825300 ns: credit_race step 27: the proxy asked the devices for 3 packets while the far unit had 2 free header entries
+    BENCH FAIL prefetch 751825300 ns: credit_race step 27: endpoint 2 sent packet 27 after being asked, and it was neither forwarded nor answered, so its device waits
+
+Both asks read the counts of the cycle before. A request matched in the
+cycle of a commit's ask is now asked only if those counts leave room for two,
+and otherwise waits as a pending request for the idle-cycle scan.
+
 What was not covered
 --------------------
 
