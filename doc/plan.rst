@@ -296,6 +296,11 @@ the other fixes (a release bit per f2u slot, the asked flag and the room
 checks before LCRD). At 16 contexts the proxy would take about 10,900 cells
 and at 24 about 14,100, so 8 is still the setting nearest the plan.
 
+The second review's changes (halted endpoints, TPs that wait in the parking
+queue, the HALTED flag) brought the whole block from 39,514 to 40,401
+synthesized cells and 10,294 registers (run base7). In the frozen outline
+the placed cells then take 50.7% of the core less the SRAMs.
+
 The block is still larger than planned. The estimate undercounted these
 parts:
 
@@ -568,7 +573,7 @@ skew between the lanes.
 In shift mode both trees carry the shift clock in phase and are timed
 together.
 
-.. list-table:: Clock tree results (run base3, sign-off phys2-5, slow corner, extracted)
+.. list-table:: Clock tree results (run base7, the project's clock report on the final layout with the ECO's extracted wires, slow corner)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -577,16 +582,24 @@ together.
      - Result
    * - ``core_clk`` skew, SRAM clock against capture registers
      - lead 0 to 0.2 ns
-     - -0.046 to 0.138 ns, four SRAMs lag by up to 0.046 ns
+     - 0.019 to 0.153 ns, every SRAM inside the window
    * - ``pcs_clk`` port registers from their mean
      - 300 ps or less
-     - within 0.238 ns of their mean (both clocks, sign-off clocks check)
+     - PORT_SKEW
    * - ``core_clk`` insertion delay
      -
-     - 1.817 to 2.081 ns, skew 0.264 ns
+     - 1.646 to 1.902 ns, skew 0.256 ns
    * - ``pcs_clk`` insertion delay
      -
-     - 1.657 to 1.776 ns, skew 0.119 ns
+     - 1.391 to 1.558 ns, skew 0.167 ns
+
+The route stage balances the SRAM clocks on global-route estimates, and the
+extracted wires then moved some leads by up to 0.22 ns, which left five SRAMs
+lagging by up to 0.170 ns in run base4. The ECO therefore times the SRAM
+clocks again on its extraction. A lagging pin behind a delay cell of the route
+stage gets a faster cell or none, a lagging pin without one moves up its
+branch to a net with room under the fanout limit, and a pin that leads too
+much gets a delay cell.
 
 Endpoint contexts
 -----------------
@@ -815,7 +828,7 @@ frozen table for pins and outline, and no port is added. Because the last
 transmit stage is already a tight path, the base layout must leave it at
 least 1 ns of slack.
 
-.. list-table:: Last transmit stage in run base3
+.. list-table:: Last transmit stage in run base7 (slow corner, the flow's extraction)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -824,5 +837,5 @@ least 1 ns of slack.
      - Base result
    * - Setup slack of the last USB transmit stage
      - 1 ns or more
-     - +3.415 ns into the scrambler select register, +3.777 ns into the
+     - +4.062 ns into the scrambler select register, +3.600 ns into the
        output register

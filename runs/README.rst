@@ -2,7 +2,7 @@ Runs
 ====
 
 ``runs.csv`` is the table of the runs that decided something, from the first
-synthesis to the frozen base layout. Each row gives the stage that the run
+synthesis to the base layout after the second review. Each row gives the stage that the run
 reached, the worst setup slack and its total on core_clk, the worst setup
 slack on pcs_clk, the worst hold slack, the global-route overflow, the DRC
 count, the standard-cell area, the cell count and the utilization as the plan
@@ -14,6 +14,9 @@ empty field was not measured in that run.
 The records in ``records/`` give, for each run that changed the design or the
 flow, the failing paths or report lines, the diagnosis, the fix and the
 figures before and after. ``r01`` to ``r03`` cover synthesis, the first whole
-sign-off run and the bench's coverage and mutants; the ``phys`` records cover
+sign-off run and the bench's coverage and mutants, ``r04`` the whole run on
+the frozen base layout, ``r05`` the second review's directed bench runs and
+``r06`` the whole run on the base layout after it. The ``phys`` records cover
 the layout runs. The pictures are the placed and finished layouts of runs
-base1 and base3 (``base3_finish.png`` is the frozen base layout).
+base1, base3 (the frozen base layout) and base5 (the base layout after the
+second review).
