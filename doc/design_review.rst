@@ -181,8 +181,9 @@ the specification and its case into the final revision's test plan.
      - A TP from the fiber waits in the parking queue while a context of its
        device and endpoint holds queued or parked data, and leaves once that
        context's queue is empty.
-     - Bench run ``control_order``, both sides, with the data in the
-       context queue alone and with packets parked.
+     - The ``control_order`` part of bench run ``flow_control``, both
+       sides, with the data in the context queue alone and with packets
+       parked.
    * - S2
      - A core reset lost acknowledged data without a word to the host. OUT
        packets that the host side had acknowledged were lost with its
@@ -195,7 +196,8 @@ the specification and its case into the final revision's test plan.
        contexts, the host side answers a halted endpoint with STALL, and both
        units restart the endpoint on the host's SeqNum 0 after the clear.
        Endpoint 0 restarts on every SeqNum 0, as each SETUP starts over.
-     - Bench run ``reset_loss``, with a reset of each unit, and ``epoch``.
+     - The ``reset_loss`` part of bench run ``reset_core``, with a reset of
+       each unit, and bench run ``epoch``.
    * - S3
      - An ITP held past the next bus interval boundary by Recovery was
        stamped against its own interval. Held 200 us, its delta of 12,000
@@ -213,13 +215,14 @@ it was. Each now has a directed bench run that passes on the frozen RTL.
 
 * A drop of the fiber link without a reset neither loses nor duplicates a
   frame. The START_ACK carries the receiver's last accepted frame number, and
-  the sender resends from the next one under the same numbers (bench run
-  ``link_drop``).
+  the sender resends from the next one under the same numbers (the
+  ``link_drop`` part of bench run ``epoch``).
 * Far credits are not returned in ACKs to new frames alone. The receiver also
   sends an ACK at least every 256 core cycles, so a freed slot reaches the
-  sender even when the first ACK that carries it is lost (bench run
-  ``credit_return``).
+  sender even when the first ACK that carries it is lost (the
+  ``credit_return`` part of bench run ``flow_control``).
 * The prefetch pool cannot be taken by one endpoint. This build has 8
   contexts, a context prefetches at most one packet beyond its last
   forwarded request, a waiting request goes ahead of any prefetch, and two
-  slots stay free after every prefetch (bench run ``prefetch_fair``).
+  slots stay free after every prefetch (the ``prefetch_fair`` part of bench
+  run ``prefetch``).

@@ -1373,9 +1373,9 @@ testbench run unless the run is named.
 * The parking queue holds eight entries, f2u data packets and TPs that
   wait for their endpoint. While it is full, for example when more than ten
   OUT packets wait for one device that has answered NRDY, the fiber receiver
-  hands over no f2u header until one leaves. The ``control_order`` run parks
-  four OUT packets and a STATUS behind one device's NRDY, and no testbench
-  run fills the queue.
+  hands over no f2u header until one leaves. The ``control_order`` part of
+  the ``flow_control`` run parks four OUT packets and a STATUS behind one
+  device's NRDY, and no testbench run fills the queue.
 * The ask that retries a failed payload from the device is made at the
   commit without a check of the slots and credits. With none left, the
   resent packet is dropped without an answer. No bench run reaches it.

@@ -541,7 +541,7 @@ own drop above TopMetal1 adds to it.
      - Result
    * - Metal1 rails
      - 0.44 um, on every cell row (3.78 um)
-     - grid check passed (run base3, sign-off phys2-5)
+     - grid check passed (run base7, sign-off base7-whole)
    * - Metal5 straps
      - 1.0 um over the cells and 2.2 um over the SRAMs, at 22.68 um,
        horizontal
@@ -551,8 +551,8 @@ own drop above TopMetal1 adds to it.
      - 31 straps of each net
    * - Static IR drop, VDD and VSS
      - 2% of the supply, fed at the TopMetal2 crossings
-     - VDD 0.086% (1.03 mV), VSS 0.040% (0.48 mV) at 36.0 mW, typical
-       corner (run base3, sign-off phys2-ir)
+     - VDD 0.061% (0.73 mV), VSS 0.036% (0.43 mV) at 35.2 mW, typical
+       corner (run base7, sign-off base7-whole)
 
 Clocking
 --------
@@ -585,7 +585,7 @@ together.
      - 0.019 to 0.153 ns, every SRAM inside the window
    * - ``pcs_clk`` port registers from their mean
      - 300 ps or less
-     - PORT_SKEW
+     - within 0.078 ns of their mean (sign-off base7-whole, clocks check)
    * - ``core_clk`` insertion delay
      -
      - 1.646 to 1.902 ns, skew 0.256 ns
@@ -759,8 +759,9 @@ The rules added after RTL freeze for TPs that wait behind the data of their
 endpoint and for halted endpoints (Sounding-PRX interface, sections TPs behind
 the data of their endpoint and Halted endpoints) are in neither model. The
 message model leaves out header-only frames and the proxy, and the pipeline
-model has no parking queue. The bench runs ``control_order`` and
-``reset_loss`` cover them.
+model has no parking queue. The ``control_order`` part of bench run
+``flow_control`` and the ``reset_loss`` part of bench run ``reset_core`` cover
+them.
 
 RTL freeze
 ----------

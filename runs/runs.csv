@@ -23,3 +23,11 @@ phys17,2026-12-20,65cd4a4,sign-off phys2-1,-0.450,-2.041,,0.107,,,,,,RTL 8afdd5e
 phys18,2026-12-20,3d8ad52,sign-off phys2-3,0.000,0.000,,0.102,,,,,,RTL aa716b2; slack 42 of 42 and electrical 19 of 19 after the ECO's slew and load repair (phys2-2 without it: 6 slew and 2 capacitance pins); four u2f SRAM clocks led by up to 0.35 ns before the ECO balanced them
 base3,2026-12-20,9bfb13c,sign-off phys2-5,0.324,0.000,2.749,0.108,,0,1069081,51215,49.3,frozen outline 2366.88 x 1577.92 um on RTL a23b0ee (frozen) in build/base; all slack electrical clocks routing antenna grid placement macros pass; core_clk WNS leaves aside the head lockup latch at 0.000 by time borrowing; USB transmit stage +3.415; scan shift passes; kit DRC passes (phys2-drc-3); LVS passes (phys2-lvs); IR drop VDD 0.086% and VSS 0.040% (phys2-ir); four SRAM clocks lag by up to 0.046 ns
 base3w,2026-12-20,6cf9fdb,whole sign-off base-whole,0.000,0.000,,0.108,,0,1069081,51215,49.3,frozen base layout; 28 checks pass; crossings (stale entry) and record (no row) fail; IR 0.086%; power 35.97 mW (r04)
+synth-review,2026-12-20,d579d70,synthesis,,,,,,,2313253,40377,,second review's proxy changes; synthesis estimate -1.66 ns (r05)
+base4a,2026-12-20,c6ae143,sign-off new-lt,0.000,0.000,,0.073,,,1095484,53948,50.5,netlist after the review in the frozen outline (phys19); all logic layout and timing checks pass but shift-mode recovery from pcs_rst_n -0.102 ns (14 endpoints)
+base4b,2026-12-20,9d228bc,sign-off new-slack2,0.000,0.000,,0.073,,,,,,ECO repairs shift-mode setup with a 0.35 ns margin; slack 42 of 42; shift setup +0.150 ns
+base4,2026-12-20,15b0c8a,whole sign-off base4-whole,0.000,0.000,,0.070,,0,1100700,54224,50.7,28 checks pass; design fails on 17 bench runs (at most 12); five SRAM read clocks lag by up to 0.170 ns in the project's clock report
+base5,2026-12-20,fba11fe,whole sign-off base5-whole,0.000,0.000,,0.070,,0,1100700,54224,50.7,review runs regrouped into twelve; ECO brings lagging SRAM clocks back; electrical fails on a clock leaf with fanout 9 (at most 8)
+base6,2026-12-20,84cc959,whole sign-off base6-whole,0.000,0.000,,0.070,,0,1100693,54223,50.7,SIGNOFF PASS (29 checks); power 36.10 mW; IR 0.071%; u2f bank 3 SRAM clock lags by under 0.5 ps (r06)
+base7q,2026-12-20,719bfe7,sign-off base7-quick,0.711,0.000,2.674,0.075,,,,,,far header credit race fixed in the proxy; slack 42 of 42 and electrical 19 of 19; every SRAM clock leads by 0.019 to 0.153 ns; core_clk WNS leaves aside the head lockup latch at 0.000
+base7,2026-12-20,382d659,whole sign-off base7-whole,0.711,0.000,2.674,0.075,,0,1099753,53614,50.7,SIGNOFF PASS (29 checks); power 35.25 mW; IR 0.061%; every SRAM clock leads by 0.019 to 0.153 ns; symbol port registers within 0.078 ns of their mean; core_clk WNS leaves aside the head lockup latch at 0.000 (r06)

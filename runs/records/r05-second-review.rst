@@ -76,7 +76,11 @@ Results after the fix
 ---------------------
 
 All seventeen runs passed on the new RTL, the twelve from before and the five
-new ones. The ``epoch`` run resets the far unit during OUT traffic, and the
+new ones. The sign-off command takes at most twelve runs, so the five now run
+as parts of four others: ``control_order`` and ``credit_return`` after
+``flow_control``, ``prefetch_fair`` after ``prefetch``, ``link_drop`` after
+``epoch`` and ``reset_loss`` after ``reset_core``. Each still runs alone by its
+own name. The ``epoch`` run resets the far unit during OUT traffic, and the
 host model now answers the STALL that follows by clearing the halt and
 restarting the endpoint. ``reset_core`` passes with the far unit's HALTED
 answer.
