@@ -620,9 +620,9 @@ is never halted, because every SETUP restarts a control transfer.
 A context of an endpoint other than 0 is halted in these cases:
 
 * the unit takes a LINK_START with the RESET flag (the far unit has been
-  reset). Every such context is halted, and every packet in the parking queue
-  is marked stale. At the device side the requests, asks, prefetch marks and
-  owed NRDYs of the halted contexts are dropped as well.
+  reset). Every such context is halted and drops its pending request, and
+  every packet in the parking queue is marked stale. At the device side the
+  halted contexts drop their ask, prefetch and NRDY marks as well.
 * a host-side unit takes a START_ACK with the HALTED flag (see Frame format).
   The far unit held contexts when this unit was reset, so the host side
   halts every context it holds, marks the parked packets stale and sets its
