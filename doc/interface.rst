@@ -1036,7 +1036,10 @@ headers). Its contexts are then marked, in the first cycle after that ACK
 in which no header is matched. Nothing that a marked context held belongs
 to the new numbering, so the mark frees the packets in its queue, makes its
 parked packets stale (see Halted endpoints), and clears ``nrdy_sent``,
-``request_pending`` and the prefetch and asked flags.
+``request_pending`` and the prefetch and asked flags. A queued packet whose
+DPH is already on its way to the local side still leaves with its own
+payload, because its slot is released only after that DPH's LGOOD (see Where
+requests meet, f2u slot release).
 
 A marked context restarts on its next header that would restart a halted
 one, if that header has SeqNum 0. These are a DPH or TP ACK from the host at
@@ -2259,6 +2262,20 @@ resource in the same cycle, and the outcome.
      - Every release sets the slot's pending bit, and the buffer is given one
        pending slot a cycle, the lowest first. None is lost, because a slot
        is released at most once while it is held.
+   * - f2u slot release
+     - A free of a slot whose DPH waits in the answer queue, or has been
+       taken by the USB transmitter and has not had its LGOOD yet, from a
+       restart, a standard request's mark or a TP ACK
+     - The pending bit waits until that DPH's LGOOD has arrived, and the
+       slot is released after it. By then the payload's read has started,
+       and the packet buffer holds the free until the read has ended (see
+       the Slot free list rows below). The DPH therefore always leaves with
+       its own payload. For example, the device sends ERDY for an OUT
+       endpoint whose packet 0 waits, the resent DPH waits behind a packet
+       of another endpoint, and the device's answer to the STATUS of
+       ClearFeature(ENDPOINT_HALT) for that endpoint then marks it. The
+       mark's free waits, packet 0 goes out with its own payload, and only
+       then can the far unit's next DATA frame take the slot.
    * - Context allocation
      - Two misses in consecutive cycles
      - The first takes the lowest free index, and the second sees it taken.
@@ -2742,9 +2759,6 @@ release 1.3 was built, and are not mended in it. No bench run covers them.
   endpoint until its far slots are full (design review, case R5).
 * A timed-out IN context waits in the idle-cycle scan for room that it does not
   need, and other DPHs are answered NRDY while it waits.
-* A restart mark frees the slot of a queued packet even while that packet is
-  being sent to the device. The device then gets a wrong payload under an old
-  SeqNum, which it discards.
 * With two OUT endpoints sharing one free far slot, every packet goes through
   NRDY and ERDY, so the pair moves fewer packets than one endpoint alone.
 * Across two units of the RTL, bulk OUT fell from 309 to 809 pcs_clk cycles a

@@ -261,7 +261,7 @@ module proxy_engine #(
   reg  [3:0]       answer_count;
 
   // slots freed when usb_tx reports a delivered header
-  reg  [4:0]       done_entry [0:DONE_DEPTH-1];
+  reg  [5:0]       done_entry [0:DONE_DEPTH-1];
   reg  [2:0]       done_head;
   reg  [2:0]       done_tail;
   reg  [15:0]      release_pending;
@@ -1662,14 +1662,17 @@ module proxy_engine #(
   // f2u slot releases: entries freed by a TP ACK and deliveries reported done
 
   wire        done_push;
-  wire [4:0]  done_out;
+  wire [5:0]  done_out;
+  wire        tx_payload;
 
-  assign done_push = tx_take;
-  assign done_out  = done_entry[done_head];
+  // A DPH with a payload reads its slot until its LGOOD has come back.
+  assign tx_payload = tx_from_answers ? (out_dph & ~out_zero) : (hold_has_data & ~hold_zero);
+  assign done_push  = tx_take;
+  assign done_out   = done_entry[done_head];
 
   always @(posedge core_clk) begin
     if (done_push)
-      done_entry[done_tail] <= {~tx_from_answers & hold_free, hold_slot};
+      done_entry[done_tail] <= {tx_payload, ~tx_from_answers & hold_free, tx_slot};
   end
 
   always @(posedge core_clk or negedge core_rst_n) begin
@@ -1684,9 +1687,34 @@ module proxy_engine #(
     end
   end
 
+  // Slots still to be sent or read. A DPH answer names its slot from the
+  // answer queue until the USB transmitter takes it, and from the done queue
+  // until its LGOOD, after which the packet buffer holds a free until the
+  // read ends. A free of such a slot, by a restart or a standard request's
+  // mark, waits here, so the DPH still leaves with its own payload.
+  reg  [15:0] sending_slots;
+  reg  [2:0]  queue_offset;
+  reg  [2:0]  done_count;
+
+  always @(*) begin
+    sending_slots = 16'd0;
+    done_count    = done_tail - done_head;
+    for (i = 0; i < ANSWER_DEPTH; i = i + 1) begin
+      queue_offset = i[2:0] - answer_head;
+      if ({1'b0, queue_offset} < answer_count && answer_entries[i*ANSWER_WIDTH + 26] && !answer_entries[i*ANSWER_WIDTH + 4])
+        sending_slots[answer_entries[i*ANSWER_WIDTH +: 4]] = 1'b1;
+    end
+    for (i = 0; i < DONE_DEPTH; i = i + 1) begin
+      queue_offset = i[2:0] - done_head;
+      if (queue_offset < done_count && done_entry[i][5])
+        sending_slots[done_entry[i][3:0]] = 1'b1;
+    end
+  end
+
   // A slot is released at most once while it is held, so one pending bit per
   // slot keeps every release, however many arrive in one cycle.
   reg  [15:0] release_new;
+  reg  [15:0] release_ready;
   reg  [15:0] release_first;
   reg  [3:0]  release_index;
 
@@ -1710,10 +1738,11 @@ module proxy_engine #(
     end
     if (tx_done & done_out[4])
       release_new[done_out[3:0]] = 1'b1;
+    release_ready = release_pending & ~sending_slots;
     release_first = 16'd0;
     release_index = 4'd0;
     for (i = 15; i >= 0; i = i - 1) begin
-      if (release_pending[i]) begin
+      if (release_ready[i]) begin
         release_first = 16'd0;
         release_first[i] = 1'b1;
         release_index = i[3:0];
@@ -1728,7 +1757,7 @@ module proxy_engine #(
       release_slot    <= 4'd0;
     end else begin
       release_pending <= (release_pending & ~release_first) | release_new;
-      release_valid   <= (release_pending != 16'd0);
+      release_valid   <= (release_ready != 16'd0);
       release_slot    <= release_index;
     end
   end
