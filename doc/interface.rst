@@ -1867,7 +1867,7 @@ LINK_START every ``REPLAY_TIMEOUT`` core cycles until an ACK with START_ACK
 arrives, and takes that ACK's epoch and free counts. A LINK_START that falls
 due while a frame is being sent, or while an ACK is requested, follows that
 frame or ACK. Only ACK frames are sent between LINK_STARTs, so each one
-leaves ``REPLAY_TIMEOUT`` + 2 to ``REPLAY_TIMEOUT`` + 13 core cycles after the
+leaves ``REPLAY_TIMEOUT`` to ``REPLAY_TIMEOUT`` + 13 core cycles after the
 one before, unless the receiver asks for a further ACK before it has left. The
 first LINK_START after a restart is due at once and can wait for the rest of a
 HDR or DATA frame (see below). After its own reset a
@@ -2765,9 +2765,6 @@ release 1.3 was built, and are not mended in it. No bench run covers them.
   packet at a round trip of about 32 us, without replays, in a probe outside
   the bench. The cause was not traced, and the ``line_rate`` part, whose far
   unit is the bench's model, does not show it.
-* The bench runs at ``EP_CONTEXTS`` = 8. Built with 24, the ``back_to_back``
-  and ``prefetch`` runs fail, on release 1.2's RTL as well, and the cause was
-  not traced.
 * By reading the RTL, a device's ERDY asks through its own path and not
   through the credit test of the forwarded requests, so if it falls in the
   same cycle as a commit's ask, the far header credit may be counted once for
