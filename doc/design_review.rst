@@ -689,8 +689,11 @@ Cases R1 to R4 concern this release's own changes.
        side, but only NRDY and ERDY cross, so the host side goes on taking
        packets for that endpoint until every far slot is full.
      - Medium
-     - Open in release 1.3 (interface, Known limitations).
-     - None
+     - The device side forwards the device's TP ACK of an OUT endpoint
+       other than 0, and at the host side one with NumP 0 holds the
+       endpoint as an NRDY does. Each such endpoint also takes at most 14
+       far slots (interface, Far slots of an OUT endpoint).
+     - Part ``held_out`` in run ``flow_control``
    * - R6
      - Two sections gave different rules for a device-side ERDY on an OUT
        endpoint (ask nothing and set ``request_pending``, or resend the

@@ -974,8 +974,9 @@ Endpoint contexts
 The proxy keeps ``EP_CONTEXTS`` endpoint contexts. The parameter may be set
 from 8 to 24, and this build sets 8 (the plan says why). A context is keyed by
 DevAddr, EpNum and Dir. It holds the expected SeqNum, advanced when a data
-header is matched, and the accepted SeqNum, advanced when the payload passes
-its CRC-32. It also holds ``nrdy_sent`` (at the host side an ERDY is owed to
+header is matched, the accepted SeqNum, advanced when the payload passes
+its CRC-32, and at the host side the far SeqNum of an OUT endpoint (see Far
+slots of an OUT endpoint). It also holds ``nrdy_sent`` (at the host side an ERDY is owed to
 the host, at the device side the device has answered NRDY),
 ``request_pending`` (an IN request is waiting for its answer), a prefetch flag
 (at the device side, a prefetch waits for room), an asked flag (at the device
@@ -1137,7 +1138,8 @@ and IN data at the device side.
   and the local side is answered with a TP ACK with Retry = 1, SeqNum =
   expected and NumP = 1.
 * If a resource is missing, or at the host side the far device holds the
-  endpoint (see f2u headers), the packet is dropped. The host side answers TP
+  endpoint (see f2u headers) or the endpoint has taken its 14 far slots (see
+  Far slots of an OUT endpoint), the packet is dropped. The host side answers TP
   NRDY and sets ``nrdy_sent``, and the host resends the packet after the ERDY.
   The room that an ERDY has reserved counts as missing for every other
   context, and so does all room while another context waits (see Answers
@@ -1199,7 +1201,10 @@ For example, the queue holds SETUP 0 and data packet 0 of a control write,
 and the device answers the SETUP with TP ACK SeqNum 1. The SETUP is freed,
 and data packet 0 goes to the device.
 
-The ACK is not forwarded, with one exception. A TP ACK on
+On an OUT endpoint other than 0 the ACK is then forwarded across as a
+header-only frame, as it is, so that the host side can count the packets of
+the endpoint that are still at this unit (see Far slots of an OUT endpoint).
+On endpoint 0 it is not forwarded, with one exception. A TP ACK on
 endpoint 0 whose context holds no OUT packet, queued or parked, acknowledges
 no data. It is the device's answer to a STATUS, which reaches the device only
 once the data before it has been acknowledged (see TPs behind the data of
@@ -1275,13 +1280,15 @@ parking queue (see Match port and commit port).
   arrives, and the commit of packet 4 can prefetch packet 5. If the request
   comes after the DPH of packet 4, expected is already 5, and the request
   asks nothing as well.
-* A TP NRDY or ERDY at the host side for an OUT endpoint other than 0 that
-  has a context is the far device's own answer, and is not delivered. NRDY
-  sets ``request_pending``, which at the host side marks such an endpoint as
-  held by the far device, and ERDY clears it. While it is set, the host's DPHs
-  for the endpoint are answered NRDY (see u2f headers) and take no far slot,
-  and once it is cleared the idle-cycle scan gives the host its ERDY. The
-  request timer does not end this mark. Without a context the TP is
+* A TP ACK, NRDY or ERDY at the host side for an OUT endpoint other than 0
+  that has a context is the far device's own answer, and is not delivered.
+  NRDY, and a TP ACK with NumP = 0, set ``request_pending``, which at the
+  host side marks such an endpoint as held by the far device. ERDY, and a TP
+  ACK with NumP above 0, clear it. While it is set, the host's DPHs for the
+  endpoint are answered NRDY (see u2f headers) and take no far slot, and once
+  it is cleared the idle-cycle scan gives the host its ERDY. The request
+  timer does not end this mark. A TP ACK also returns far slots of the
+  endpoint (see Far slots of an OUT endpoint). Without a context the TP is
   delivered as it is.
 * DATA that finds no free context is delivered to the local side as it is.
   Its slot is freed once the LGOOD for its DPH has arrived and the USB
@@ -1407,7 +1414,8 @@ Answers that wait for room
 
 A context waits when it owes an answer that was held back for lack of
 resources. At the host side these are the contexts with ``nrdy_sent`` set,
-no pending request and no halt, and at the device side those with
+no pending request, no halt and fewer than 14 far slots taken (see Far slots
+of an OUT endpoint), and at the device side those with
 ``request_pending`` set, no NRDY from the device and no halt. A context whose
 answer comes with its DATA, or after the device's ERDY, does not wait in this
 sense.
@@ -1536,6 +1544,43 @@ while the payload ran. For example, the device sends packet 3, and the request f
 matched before packet 3's payload has ended. The request asks the device for
 packet 4, and the commit of packet 3 answers with NumP = 0. ``PREFETCH_DEPTH`` values 1,
 2 and 3 act alike, because the pool bounds how far a stream runs ahead.
+
+Far slots of an OUT endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the host side an OUT endpoint other than 0 takes at most 14 of the 16 far
+slots, so that an endpoint whose device holds it always leaves two slots to
+a control transfer and another endpoint, whatever the length of the fiber.
+The device's NRDY, or a TP ACK with NumP = 0, reaches the host side a fiber
+round trip after the packet that it answers, and within that time the host
+can send many more packets. The 14-slot limit bounds what the endpoint takes
+in that time.
+
+The context keeps the far SeqNum, which starts at the header's own SeqNum
+when the context starts or restarts, like expected. The device side forwards
+every TP ACK of such an endpoint (see u2f headers), and at the host side each
+one sets the far SeqNum to its SeqNum if that lies from the far SeqNum up to
+expected, modulo 32. A later TP ACK with a lower number, left from before a
+restart, changes nothing. Expected minus the far SeqNum, modulo 32, is then
+the number of the endpoint's packets that the host side has accepted and its
+far device has not yet acknowledged, which includes every far slot that the
+endpoint holds. While this number is 14, the endpoint has taken its far
+slots. Its DPHs are then answered NRDY and set ``nrdy_sent``, but the context
+does not wait in the sense of Answers that wait for room, so it takes no turn
+and keeps no room from the others. Once a TP ACK brings the number below 14,
+the idle-cycle scan gives the host its ERDY.
+
+For example, with a round trip of 40 us the device answers the first packet
+of OUT endpoint 1 with NRDY. The host side accepts 14 of the endpoint's
+packets before the NRDY comes back and answers the 15th with NRDY. A SETUP
+on endpoint 0 and a packet of endpoint 2 still take a far slot each and reach
+the device, and so does the STATUS, which needs none. After the device's
+ERDY its TP ACKs come back one by one, and the host side gives the host its
+ERDY once the endpoint's next packet can be accepted. A stream of one
+endpoint at line rate (289 cycles a packet) keeps its rate up to a round trip
+of about 14 x 289 - 300 = 3,750 pcs_clk cycles (30 us), where the 300 cycles
+are the DATA frame and the device's answer. On a longer fiber it waits for
+the returning ACKs.
 
 Isochronous Timestamp Packets
 -----------------------------
@@ -2708,22 +2753,15 @@ The items below can occur in operation without a reset or a link error.
 * The longest run without a SKP word is 284 words, because a data packet is
   never split and waits 20 cycles before it starts. The plan first aimed at
   160 words. No data is lost by it.
-* The parking queue holds 16 entries, shared by f2u data packets and by TPs
-  that wait for the data of their endpoint. Packets with a payload can't fill
-  it alone, because each holds one of the 16 f2u slots, but zero-length DATA
-  packets and waiting TPs own no slot. A device's NRDY on an OUT endpoint
-  crosses to the host side, which then takes no more packets of that
-  endpoint until the device's ERDY (see f2u headers). A held endpoint
-  therefore takes only the far slots and parking entries that its host fills
-  before the NRDY is back, about one fiber round trip of its traffic, and the
-  other endpoints and control transfers go ahead in the rest. On a round
-  trip in which the host can fill all 16 far slots (about 32 us at line
-  rate), or with more zero-length packets in flight than the parking queue
-  has free entries, the other endpoints still wait for that device's ERDY.
-  A hard bound needs a far credit for each endpoint, which is a change of
-  the credit scheme. The ``held_endpoint`` part of the ``flow_control`` run
-  covers a short round trip, in which the held endpoint's NRDY is back
-  before its host sends the next packet.
+* A held OUT endpoint takes at most 14 far slots (see Far slots of an OUT
+  endpoint), so a second endpoint held at the same time can take the other
+  two. Control transfers and the other endpoints then wait for one of the
+  two devices' ERDY. The parking queue holds 16 entries, shared by f2u data
+  packets and by TPs that wait for the data of their endpoint, and
+  zero-length DATA packets and waiting TPs own no slot, so they can fill it
+  when more of them are in flight than it has free entries. The ``held_out``
+  part of the ``flow_control`` run covers one held endpoint on fibers of 32
+  to 42 us and on a short one.
 * In the final revision the device side's bus interval boundaries are not
   locked to the host's. They keep the phase of the last pcs reset, so the
   device side's interval n starts anywhere up to one interval from the
@@ -2754,9 +2792,6 @@ release 1.3 was built, and are not mended in it. No bench run covers them.
 * The worst LGOOD delay in the bench is 300 pcs_clk cycles, from eight rounds
   of random traffic. The bound of 320 is not derived with the LCRDs that may
   leave between the LGOODs ahead of it (design review, case R7).
-* A device's TP ACK with NumP 0 holds the next OUT packet at the device side,
-  but nothing crosses for it, so the host side goes on taking packets for that
-  endpoint until its far slots are full (design review, case R5).
 * A timed-out IN context waits in the idle-cycle scan for room that it does not
   need, and other DPHs are answered NRDY while it waits.
 * With two OUT endpoints sharing one free far slot, every packet goes through

@@ -229,7 +229,9 @@ The header queue holds 128 headers of four 32-bit words (512 words). Port A
 writes a header over four cycles and port B reads.
 
 Sixteen slots keep one endpoint's burst of 16 packets unacknowledged on the
-fiber. Two of them are kept for traffic that is not prefetched, and prefetch
+fiber. At the host side an OUT endpoint takes at most 14 of the far slots, so
+that one whose device holds it leaves two to the others (interface, section
+Far slots of an OUT endpoint). Two of them are kept for traffic that is not prefetched, and prefetch
 draws on the other fourteen. The slots also bound the fiber round trip at
 which a stream keeps its rate. A slot of an IN stream comes back one round
 trip plus about 940 cycles after it was taken (the DATA frame, the host's read
@@ -1239,6 +1241,11 @@ are prefetched at once. Each context is a row of flops.
    * - ``accepted``
      - 5
      - SeqNum after the last payload that passed its CRC-32
+   * - Far SeqNum
+     - 5
+     - SeqNum of the far device's last TP ACK for an OUT endpoint other
+       than 0, so that expected minus it counts the endpoint's far slots
+       (host side)
    * - ``nrdy_sent``
      - 1
      - An ERDY is owed to the host (host side), or the device has answered
@@ -1246,7 +1253,7 @@ are prefetched at once. Each context is a row of flops.
    * - ``request_pending``
      - 1
      - An IN request is waiting for its answer, or at the host side the far
-       device holds the OUT endpoint with its NRDY
+       device holds the OUT endpoint with its NRDY or a TP ACK with NumP 0
    * - Request age
      - 1
      - The pending request has seen a tick of the request timer and ends at
@@ -1271,7 +1278,7 @@ are prefetched at once. Each context is a row of flops.
      - Count, then slot, SeqNum, a zero-length flag and the DPH's Setup and
        EOB/LPF flags of up to two packets, in order
 
-One context is therefore 57 flops, 456 at 8 contexts and 1,368 at 24. All
+One context is therefore 62 flops, 496 at 8 contexts and 1,488 at 24. All
 contexts share the 12-bit request timer, a 30-flop register of the last
 standard request read from a SETUP, a table of the 16 f2u slots' payload lengths (176 flops) and
 a parking queue of 16 entries, one for each f2u slot, so that

@@ -4,8 +4,12 @@
 // selects results. The payload commit is applied here and is seen by a match
 // in the same cycle. A far unit's reset halts the context unless it belongs to
 // endpoint 0. At the host side a request that has waited through two ticks of
-// the request timer ends, so that its ERDY lets the host ask again.
-module proxy_context (
+// the request timer ends, so that its ERDY lets the host ask again, and an OUT
+// endpoint other than 0 counts the packets that its far device has not yet
+// acknowledged.
+module proxy_context #(
+  parameter ENDPOINT_FAR_SLOTS = 14
+) (
   input         core_clk,
   input         core_rst_n,
   input         scan_en,
@@ -38,6 +42,7 @@ module proxy_context (
   input         clear_here,
   input  [4:0]  new_expected,
   input  [4:0]  new_accepted,
+  input  [4:0]  new_far_sequence,
   input         new_nrdy,
   input         new_request,
   input         new_prefetched,
@@ -61,6 +66,8 @@ module proxy_context (
   output        direction,
   output [4:0]  expected,
   output [4:0]  accepted,
+  output [4:0]  far_sequence,
+  output        far_full,
   output        nrdy,
   output        request,
   output        prefetched,
@@ -79,6 +86,7 @@ module proxy_context (
   reg        direction_reg;
   reg [4:0]  expected_reg;
   reg [4:0]  accepted_reg;
+  reg [4:0]  far_sequence_reg;
   reg        nrdy_reg;
   reg        request_reg;
   reg        prefetched_reg;
@@ -98,6 +106,7 @@ module proxy_context (
   wire       request_next;
   wire [4:0] distance0;
   wire [4:0] distance1;
+  wire [4:0] far_outstanding;
 
   // commit bypass
   assign expected   = (commit_here & ~commit_good) ? accepted_reg : expected_reg;
@@ -119,6 +128,11 @@ module proxy_context (
   assign entry1_older = (count_reg == 2'd2) & (distance1[4] ? (distance1[3:0] == 4'd0) : (distance1[3:0] != 4'd0));
   assign entry0_equal = (count_reg != 2'd0) & (distance0 == 5'd0);
   assign entry1_equal = (count_reg == 2'd2) & (distance1 == 5'd0);
+
+  // Far slots of an OUT endpoint. Only the host side keeps far_sequence up to
+  // date, so the engine reads far_full there alone.
+  assign far_outstanding = expected_reg - far_sequence_reg;
+  assign far_full        = valid_reg & ~direction_reg & (endpoint_reg != 4'd0) & (far_outstanding >= ENDPOINT_FAR_SLOTS);
 
   // Endpoint 0 is never halted, because a control transfer restarts it with
   // every SETUP. At the device side the halt also drops the requests and asks
@@ -161,6 +175,7 @@ module proxy_context (
       direction_reg  <= 1'b0;
       expected_reg   <= 5'd0;
       accepted_reg   <= 5'd0;
+      far_sequence_reg <= 5'd0;
       nrdy_reg       <= 1'b0;
       request_reg    <= 1'b0;
       prefetched_reg <= 1'b0;
@@ -191,6 +206,7 @@ module proxy_context (
       end
       expected_reg   <= new_expected;
       accepted_reg   <= new_accepted;
+      far_sequence_reg <= new_far_sequence;
       nrdy_reg       <= new_nrdy & ~halt_clear;
       request_reg    <= request_next;
       prefetched_reg <= (new_prefetched | (commit_here & commit_prefetch)) & ~halt_clear;
@@ -222,6 +238,7 @@ module proxy_context (
   end
 
   assign valid     = valid_reg;
+  assign far_sequence = far_sequence_reg;
   assign address   = address_reg;
   assign endpoint  = endpoint_reg;
   assign direction = direction_reg;

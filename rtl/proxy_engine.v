@@ -149,6 +149,8 @@ module proxy_engine #(
   wire [N-1:0]    ctx_direction;
   wire [N*5-1:0]  ctx_expected;
   wire [N*5-1:0]  ctx_accepted;
+  wire [N*5-1:0]  ctx_far_sequence;
+  wire [N-1:0]    ctx_far_full;
   wire [N-1:0]    ctx_nrdy;
   wire [N-1:0]    ctx_request;
   wire [N-1:0]    ctx_prefetched;
@@ -365,6 +367,8 @@ module proxy_engine #(
   reg          any_free;
   reg  [4:0]   hit_expected;
   reg  [4:0]   hit_accepted;
+  reg  [4:0]   hit_far_sequence;
+  reg          hit_far_full;
   reg          hit_nrdy;
   reg          hit_request;
   reg          hit_prefetched;
@@ -395,6 +399,8 @@ module proxy_engine #(
   wire         start_halted;
   wire [4:0]   read_expected;
   wire [4:0]   read_accepted;
+  wire [4:0]   read_far_sequence;
+  wire         read_far_full;
   wire         read_nrdy;
   wire         read_request;
   wire         read_prefetched;
@@ -432,6 +438,8 @@ module proxy_engine #(
   always @(*) begin
     hit_expected       = 5'd0;
     hit_accepted       = 5'd0;
+    hit_far_sequence   = 5'd0;
+    hit_far_full       = 1'b0;
     hit_nrdy           = 1'b0;
     hit_request        = 1'b0;
     hit_prefetched     = 1'b0;
@@ -452,6 +460,8 @@ module proxy_engine #(
       if (ctx_hit[i]) begin
         hit_expected       = hit_expected | ctx_expected[i*5 +: 5];
         hit_accepted       = hit_accepted | ctx_accepted[i*5 +: 5];
+        hit_far_sequence   = hit_far_sequence | ctx_far_sequence[i*5 +: 5];
+        hit_far_full       = hit_far_full | ctx_far_full[i];
         hit_nrdy           = hit_nrdy | ctx_nrdy[i];
         hit_request        = hit_request | ctx_request[i];
         hit_prefetched     = hit_prefetched | ctx_prefetched[i];
@@ -517,6 +527,8 @@ module proxy_engine #(
 
   assign read_expected       = fresh ? lookup_sequence : hit_expected;
   assign read_accepted       = fresh ? lookup_sequence : hit_accepted;
+  assign read_far_sequence   = fresh ? lookup_sequence : hit_far_sequence;
+  assign read_far_full       = ~device_side & ~fresh & hit_far_full;
   assign read_nrdy           = ~fresh & hit_nrdy;
   assign read_request        = ~fresh & hit_request;
   assign read_prefetched     = ~fresh & hit_prefetched;
@@ -539,6 +551,7 @@ module proxy_engine #(
 
   reg [4:0]  new_expected;
   reg [4:0]  new_accepted;
+  reg [4:0]  new_far_sequence;
   reg        new_nrdy;
   reg        new_request;
   reg        new_prefetched;
@@ -572,6 +585,21 @@ module proxy_engine #(
   reg        count_miss;
   reg        count_refused;
 
+  // A device's TP ACK on endpoint 0 while no OUT packet of the context
+  // waits is its answer to a STATUS.
+  wire        status_ack;
+  wire [4:0]  far_advance;
+  wire [4:0]  far_window;
+  wire        far_in_window;
+
+  assign status_ack = (lookup_endpoint == 4'd0) & (read_count == 2'd0) & ~read_parked;
+
+  // A far device's TP ACK moves far_sequence up to its SeqNum, as long as
+  // that lies between far_sequence and expected. A late one is ignored.
+  assign far_advance   = lookup_tp_sequence - hit_far_sequence;
+  assign far_window    = hit_expected - hit_far_sequence;
+  assign far_in_window = (far_advance <= far_window);
+
   // queue entry: {EOB/LPF, Setup, zero length, slot, SeqNum}
   wire [11:0] head_entry;
   wire        head_is_requested;
@@ -592,6 +620,7 @@ module proxy_engine #(
   always @(*) begin
     new_expected        = read_expected;
     new_accepted        = read_accepted;
+    new_far_sequence    = read_far_sequence;
     new_nrdy            = read_nrdy;
     new_request         = read_request;
     new_prefetched      = read_prefetched;
@@ -650,11 +679,13 @@ module proxy_engine #(
           answer_retry  = 1'b1;
           new_asked     = device_side;
           count_refused = lookup_long;
-        end else if (!dph_room || (!device_side && read_request && lookup_endpoint != 4'd0)) begin
+        end else if (!dph_room || read_far_full || (!device_side && read_request && lookup_endpoint != 4'd0)) begin
           // The device side answers nothing, since NRDY is a device's answer, and
           // asks for the packet again once there is room. At the host side a
           // pending request of an OUT endpoint is the far device's NRDY, and the
-          // endpoint takes no far slot until its ERDY.
+          // endpoint takes no far slot until its ERDY. Nor does an endpoint
+          // whose far device has not yet acknowledged 14 of its packets, so a
+          // held endpoint leaves far slots to the others on any fiber length.
           answer         = ~device_side;
           answer_subtype = SUB_NRDY;
           new_nrdy       = ~device_side | read_nrdy;
@@ -701,11 +732,13 @@ module proxy_engine #(
           // parked acknowledges no data, so it answers the host's STATUS
           // and goes across. It ends the control transfer, so nothing is
           // owed to it or asked of it any more. An ACK with NumP 0 holds
-          // the next OUT packet until the device's ERDY.
-          forward     = (lookup_endpoint == 4'd0) & (read_count == 2'd0) & ~read_parked;
-          new_nrdy    = ack_nump_zero & ~setup_head & ~forward;
-          new_request = read_request & ~forward;
-          new_asked   = read_asked & ~forward;
+          // the next OUT packet until the device's ERDY. On an OUT endpoint
+          // other than 0 the ACK goes across as well, so that the host side
+          // counts the endpoint's packets that are still here.
+          forward     = status_ack | (~lookup_direction & (lookup_endpoint != 4'd0));
+          new_nrdy    = ack_nump_zero & ~setup_head & ~status_ack;
+          new_request = read_request & ~status_ack;
+          new_asked   = read_asked & ~status_ack;
         end
       end else if (have_context && is_nrdy) begin
         // The device owes no packet until its ERDY. Endpoint 0 carries Dir 0 in
@@ -808,12 +841,16 @@ module proxy_engine #(
             answer      = request_ok_match & ~answer_waiting;
           end
         end
-      end else if (!device_side && any_hit && (is_nrdy || is_erdy) && !lookup_direction
+      end else if (!device_side && any_hit && (is_nrdy || is_erdy || is_ack) && !lookup_direction
                    && lookup_endpoint != 4'd0) begin
-        // The far device holds an OUT endpoint from its NRDY to its ERDY.
+        // The far device holds an OUT endpoint from its NRDY, or from a TP ACK
+        // with NumP 0, to its ERDY. Its TP ACKs also return the endpoint's far
+        // slots.
         hold_consume  = 1'b1;
         write_context = 1'b1;
-        new_request   = is_nrdy;
+        new_request   = is_nrdy | (is_ack & (hold_hdr[52:48] == 5'd0));
+        if (is_ack && far_in_window)
+          new_far_sequence = lookup_tp_sequence;
       end else begin
         // A STALL on its way to the host halts its context. The host has
         // seen it, so the next header with SeqNum 0 restarts the context.
@@ -833,7 +870,7 @@ module proxy_engine #(
   wire status_answer;
 
   assign status_answer = is_ack & (lookup_endpoint == 4'd0)
-                       & (device_side ? (hdr_valid & forward) : (f2u_go & hold_to_deliver & ~hold_has_data));
+                       & (device_side ? (hdr_valid & status_ack) : (f2u_go & hold_to_deliver & ~hold_has_data));
 
   assign ctx_write    = select & {N{write_context}};
   assign ctx_allocate = select & {N{write_context & ~any_hit}};
@@ -966,7 +1003,7 @@ module proxy_engine #(
       if (device_side)
         scan_waiting[i] = ctx_valid[i] & ctx_request[i] & ~ctx_nrdy[i] & ~ctx_halted[i];
       else
-        scan_waiting[i] = ctx_valid[i] & ctx_nrdy[i] & ~ctx_request[i] & ~ctx_halted[i];
+        scan_waiting[i] = ctx_valid[i] & ctx_nrdy[i] & ~ctx_request[i] & ~ctx_halted[i] & ~ctx_far_full[i];
       scan_candidate[i] = (scan_waiting[i] & request_ok) | (~device_side & ctx_valid[i] & ctx_nrdy[i] & ctx_halted[i]);
 
       // A prefetch that waited for room goes only while no request waits.
@@ -1083,6 +1120,7 @@ module proxy_engine #(
         .clear_here       (ctx_clear[index]),
         .new_expected     (new_expected),
         .new_accepted     (new_accepted),
+        .new_far_sequence (new_far_sequence),
         .new_nrdy         (new_nrdy),
         .new_request      (new_request),
         .new_prefetched   (new_prefetched),
@@ -1104,6 +1142,8 @@ module proxy_engine #(
         .direction        (ctx_direction[index]),
         .expected         (ctx_expected[index*5 +: 5]),
         .accepted         (ctx_accepted[index*5 +: 5]),
+        .far_sequence     (ctx_far_sequence[index*5 +: 5]),
+        .far_full         (ctx_far_full[index]),
         .nrdy             (ctx_nrdy[index]),
         .request          (ctx_request[index]),
         .prefetched       (ctx_prefetched[index]),
