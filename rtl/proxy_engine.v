@@ -732,14 +732,17 @@ module proxy_engine #(
           // parked acknowledges no data, so it answers the host's STATUS
           // and goes across. It ends the control transfer, so nothing is
           // owed to it or asked of it any more. An ACK with NumP 0 holds
-          // the next OUT packet until the device's ERDY. On an OUT endpoint
-          // other than 0 the ACK goes across as well, so that the host side
-          // counts the endpoint's packets that are still here.
-          forward     = status_ack | (~lookup_direction & (lookup_endpoint != 4'd0));
+          // the next OUT packet until the device's ERDY.
+          forward     = status_ack;
           new_nrdy    = ack_nump_zero & ~setup_head & ~status_ack;
           new_request = read_request & ~status_ack;
           new_asked   = read_asked & ~status_ack;
         end
+        // At the device side an OUT endpoint's TP ACK also goes across, whether
+        // or not it sends the next packet, so that the host side counts the
+        // endpoint's packets that are still here.
+        if (device_side && !lookup_direction && lookup_endpoint != 4'd0)
+          forward = 1'b1;
       end else if (have_context && is_nrdy) begin
         // The device owes no packet until its ERDY. Endpoint 0 carries Dir 0 in
         // both stages, so an ask that its NRDY answers is kept as a pending
