@@ -1560,8 +1560,9 @@ The context keeps the far SeqNum, which starts at the header's own SeqNum
 when the context starts or restarts, like expected. The device side forwards
 every TP ACK of such an endpoint (see u2f headers), and at the host side each
 one sets the far SeqNum to its SeqNum if that lies from the far SeqNum up to
-expected, modulo 32. A later TP ACK with a lower number, left from before a
-restart, changes nothing. Expected minus the far SeqNum, modulo 32, is then
+expected, modulo 32. A TP ACK with a number outside that range, left from
+before a restart, changes nothing, neither the far SeqNum nor the hold that
+its NumP would set or end. Expected minus the far SeqNum, modulo 32, is then
 the number of the endpoint's packets that the host side has accepted and its
 far device has not yet acknowledged, which includes every far slot that the
 endpoint holds. While this number is 14, the endpoint has taken its far

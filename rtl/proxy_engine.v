@@ -851,9 +851,12 @@ module proxy_engine #(
         // slots.
         hold_consume  = 1'b1;
         write_context = 1'b1;
-        new_request   = is_nrdy | (is_ack & (hold_hdr[52:48] == 5'd0));
-        if (is_ack && far_in_window)
+        if (!is_ack) begin
+          new_request = is_nrdy;
+        end else if (far_in_window) begin
+          new_request      = (hold_hdr[52:48] == 5'd0);
           new_far_sequence = lookup_tp_sequence;
+        end
       end else begin
         // A STALL on its way to the host halts its context. The host has
         // seen it, so the next header with SeqNum 0 restarts the context.
