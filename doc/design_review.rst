@@ -711,8 +711,16 @@ Cases R1 to R4 concern this release's own changes.
      - A data packet now starts only with the crossing FIFO empty, which
        costs 7 to 9 pcs_clk cycles a packet on back-to-back f2u packets.
      - Medium
-     - Open; part of the line-rate miss (plan, section Line rate).
-     - Listed miss ``line_rate``
+     - The transmitter now takes a data packet once the crossing FIFO holds
+       nothing but link commands, so the LGOOD and LCRD between packets go
+       out while its header crosses, and the lane starts it once the FIFO
+       behind it is full, or after 20 cycles. Only link commands that the
+       LGOOD bound counts already can lie ahead of it, and its start still
+       waits at most 20 cycles, so the bound's terms are unchanged.
+     - Part ``out_rate`` in run ``back_to_back`` (48 OUT packets of 1,024
+       bytes for four endpoints at the device side): 294.3 pcs_clk cycles a
+       packet before, 282.1 after. Part ``lgood_bound``: worst LGOOD 300
+       cycles before, 294 after
    * - R9
      - A write of ``ROLE`` after the link initialization leaves the device
        side without its Port Configuration, and its partner leaves

@@ -361,15 +361,18 @@ retry buffer when ``usb_u0`` rises again is given in Link restart.
 The transmitter never sends a SKP word inside a packet. It sends one at the
 first packet boundary once 152 words have passed since the last, and one right
 before every data packet (a DPH and its payload) unless one went out in the
-cycle before. A data packet starts 20 cycles after it reaches the head of the
-lane, with that SKP word first and logical idle after it, so that its payload
-leaves without gaps. The longest run without a SKP word is therefore 284
-words. It comes when a data packet with a 1,024-byte payload (264 words)
-reaches the head right after a SKP word and waits 20 words. The transmitter
-sends logical idle while ``usb_u0`` is low and while ``usb_recovery`` is high.
-The link stays in U0 while the core is in reset, so the transmitter then cuts
-the packet that it is sending and goes on with logical idle and SKP words by
-these rules.
+cycle before. A data packet waits at the head of the lane, with that SKP word
+first and logical idle after it, until the crossing FIFO behind it is full
+(eight 64-bit entries) or for 20 cycles, whichever comes first, so that its
+payload leaves without gaps. The core fills the FIFO faster than the lane
+empties it, so a full FIFO needs no further wait, and a data packet too short
+to fill it waits the whole 20 cycles. The longest run without a SKP word is
+therefore 284 words. It comes when a data packet with a 1,024-byte payload
+(264 words) reaches the head right after a SKP word and waits the whole 20
+cycles. The transmitter sends logical idle while ``usb_u0`` is low and while
+``usb_recovery`` is high. The link stays in U0 while the core is in reset, so
+the transmitter then cuts the packet that it is sending and goes on with
+logical idle and SKP words by these rules.
 
 ``usb_recovery_req`` asks the LTSSM for Recovery after either reset, and
 after a link fault, which is a fault in the partner's advertisement (see Link
@@ -399,17 +402,19 @@ nothing.
 
 The block answers a header from the partner with its LGOOD_n at most 320
 pcs_clk cycles after the header's last symbol is at ``usb_rx_data``, counted
-to the LGOOD's first symbol at ``usb_tx_data``. The transmitter starts a data
-packet only once every unit before it has entered the lane, so at most one
-data packet lies ahead of a link command. The worst case is a header
-that arrives as the transmitter starts a data packet with a 1,024-byte
-payload. The LGOOD then waits for that packet's 20-cycle start and its 264
-words, for up to three LGOODs of earlier headers ahead of it and for one SKP
-word, and the receive and transmit paths add about 25 cycles. Each SKP or invalid
-word that follows the header at ``usb_rx_data`` adds a cycle. This leaves the
-partner more than 0.4 us of its PENDING_HP_TIMER. An LCRD follows within the
-same bound while the rule for holding it back (see above) lets it go, and has
-no bound while the rule holds it.
+to the LGOOD's first symbol at ``usb_tx_data``. The transmitter takes a data
+packet only once the crossing FIFO holds nothing but link commands, so every
+data packet and header packet before it has entered the lane, and at most one
+data packet lies ahead of a link command. The worst case is a header that
+arrives as the transmitter takes a data packet with a 1,024-byte payload. The
+LGOOD then waits for that packet's start of at most 20 cycles and its 264
+words, for up to three LGOODs of earlier headers, which may go out before or
+after the data packet, and for one SKP word, and the receive and transmit
+paths add about 25 cycles. Each SKP or invalid word that follows the header
+at ``usb_rx_data`` adds a cycle. This leaves the partner more than 0.4 us of
+its PENDING_HP_TIMER. An LCRD follows within the same bound while the rule for
+holding it back (see above) lets it go, and has no bound while the rule holds
+it.
 
 Link restart
 ~~~~~~~~~~~~
@@ -674,7 +679,7 @@ whatever the frequencies of the two clocks, as long as core_clk samples each
 32 ns level at least twice, which holds above about 70 MHz. The core starts
 PENDING_HP_TIMER when it takes a header from its retry buffer. That can be up
 to about 50 cycles before the header is sent, because a data packet start of
-20 cycles and 23 words may lie in the lane ahead of the header's last
+up to 20 cycles and 23 words may lie in the lane ahead of the header's last
 symbol. The core sees an LGOOD or LCRD about 12 cycles after it arrives.
 Each timer is therefore counted longer than its value, PENDING_HP_TIMER as 127
 steps (503 to 509 cycles) and CREDIT_HP_TIMER as 156,283 steps (625,127 to
@@ -2674,7 +2679,7 @@ The items below can occur in operation without a reset or a link error.
   A context's sequence numbers are what catch a repeated packet, and the
   headers carry no end of an endpoint's use, so no context is released
   earlier.
-* A sustained bulk stream does not reach line rate, which is 289 pcs_clk
+* A sustained stream of one endpoint misses line rate, which is 289 pcs_clk
   cycles for a 1,024-byte packet at the receiving USB port (the plan, section
   Line rate). Each packet waits for the partner's answer to the one before
   it. The device side asks its device for one IN packet at a time (NumP = 1)
@@ -2689,8 +2694,8 @@ The items below can occur in operation without a reset or a link error.
   asked packets in each context) and the host's NumP honoured at the host
   side, and is not made in this release.
 * The longest run without a SKP word is 284 words, because a data packet is
-  never split and waits 20 cycles before it starts. The plan first aimed at
-  160 words. No data is lost by it.
+  never split and waits up to 20 cycles before it starts. The plan first
+  aimed at 160 words. No data is lost by it.
 * The parking queue holds 16 entries, shared by f2u data packets and by TPs
   that wait for the data of their endpoint. Packets with a payload can't fill
   it alone, because each holds one of the 16 f2u slots, but zero-length DATA

@@ -194,22 +194,28 @@ other direction.
 
 For a sustained bulk stream, line rate is counted at the USB port that
 receives the stream, where the framing around each packet adds to its 264
-words. The unit's transmitter starts a data packet 20 cycles after it reaches
-the head of the lane, and that lead-in holds a SKP word. The partner answers
-every data packet with a header (the host's TP ACK that asks for the next
-packet, or the device's TP ACK), which the unit answers with LGOOD and LCRD,
-two link commands of 2 words each that go out between data packets. By the
-end of a data packet more than 152 words have passed since the lead-in's SKP
-word, so one more SKP word goes out at the next packet boundary. A stream
+words. The unit's transmitter holds a data packet at the head of the lane
+until the crossing FIFO behind it is full, or for at most 20 cycles, and that
+lead-in holds a SKP word. The partner answers every data packet with a header
+(the host's TP ACK that asks for the next packet, or the device's TP ACK),
+which the unit answers with LGOOD and LCRD, two link commands of 2 words each
+that go out between data packets. By the end of a data packet more than 152
+words have passed since the lead-in's SKP word, so one more SKP word goes out
+at the next packet boundary. Counted with the whole lead-in, a stream
 therefore needs
 
   264 + 20 + 1 + 2 + 2 = 289 pcs_clk cycles
 
 for each 1,024-byte packet at the receiving port, which is 443 MB/s of
-payload. Any header that the unit sends between the packets, such as an NRDY
-or an ERDY, adds its 5 words to this. The testbench holds a stream of one
-endpoint in each direction to 289 cycles, on a short fiber and on one with a
-round trip of 32 us.
+payload. In a stream whose next packet is always ready the lead-in is
+shorter. The transmitter takes the next data packet once the crossing FIFO
+holds nothing but link commands, its header crosses while the SKP word and the
+LGOOD and LCRD go out, and the FIFO behind it is full about 12 cycles after it
+reaches the head of the lane. Such a stream takes about 282 cycles a packet.
+Any header that the unit sends between the packets, such as an NRDY or an
+ERDY, adds its 5 words to this. The testbench holds a stream of one endpoint
+in each direction to 289 cycles, on a short fiber and on one with a round
+trip of 32 us, and an OUT stream of four endpoints at the device side as well.
 
 Packet buffer
 ~~~~~~~~~~~~~

@@ -15,10 +15,12 @@ module cdc_fifo #(
   input  [WIDTH-1:0] wr_data,
   output             wr_ready,
   output             wr_empty,
+  output [DEPTH_LOG2:0] wr_level,
   input              rd_clk,
   input              rd_rst_n,
   output             rd_valid,
   output [WIDTH-1:0] rd_data,
+  output             rd_full,
   input              rd_ready,
   input              scan_mode
 );
@@ -82,14 +84,23 @@ module cdc_fifo #(
   reg                 wr_live;
   wire [DEPTH_LOG2:0] wr_bin_next;
   wire [DEPTH_LOG2:0] rd_gray_sync;
+  wire [DEPTH_LOG2:0] rd_bin_sync;
   wire                full;
   wire                push;
 
   assign full = (wr_gray == {~rd_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_sync[DEPTH_LOG2-2:0]});
   assign wr_ready = wr_live & ~full;
   assign wr_empty = wr_gray == rd_gray_sync;
+  assign wr_level = wr_bin - rd_bin_sync;
   assign push = wr_valid & wr_ready;
   assign wr_bin_next = wr_bin + 1'b1;
+
+  genvar level_bit;
+  generate
+    for (level_bit = 0; level_bit <= DEPTH_LOG2; level_bit = level_bit + 1) begin : g_rd_bin
+      assign rd_bin_sync[level_bit] = ^rd_gray_sync[DEPTH_LOG2:level_bit];
+    end
+  endgenerate
 
   always @(posedge wr_clk or negedge wr_side_rst_n) begin
     if (!wr_side_rst_n) begin
@@ -138,6 +149,7 @@ module cdc_fifo #(
   wire                pop;
 
   assign rd_valid = rd_live & (rd_gray != wr_gray_sync);
+  assign rd_full = rd_gray == {~wr_gray_sync[DEPTH_LOG2:DEPTH_LOG2-1], wr_gray_sync[DEPTH_LOG2-2:0]};
   assign pop = rd_valid & rd_ready;
   assign rd_bin_next = rd_bin + 1'b1;
   assign rd_data = rows[rd_bin[DEPTH_LOG2-1:0]*WIDTH +: WIDTH];

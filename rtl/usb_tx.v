@@ -54,6 +54,8 @@ module usb_tx (
   wire        lane_valid;
   wire [75:0] lane_data;
   wire        lane_ready;
+  wire        lane_full;
+  wire [3:0]  lane_level;
   wire        core_alive_sync;
   wire        recovery_wanted_sync;
   wire        recovery_seen;
@@ -91,6 +93,7 @@ module usb_tx (
     .rx_hdr_valid     (rx_hdr_valid),
     .rx_hdr_head      (rx_hdr_head),
     .lane_empty       (lane_empty),
+    .lane_level       (lane_level),
     .tx_valid         (tx_valid),
     .tx_hdr           (tx_hdr),
     .tx_has_data      (tx_has_data),
@@ -122,10 +125,12 @@ module usb_tx (
     .wr_data   (link_data),
     .wr_ready  (link_ready),
     .wr_empty  (lane_empty),
+    .wr_level  (lane_level),
     .rd_clk    (pcs_clk),
     .rd_rst_n  (lane_rst_n),
     .rd_valid  (lane_valid),
     .rd_data   (lane_data),
+    .rd_full   (lane_full),
     .rd_ready  (lane_ready),
     .scan_mode (scan_mode)
   );
@@ -227,6 +232,7 @@ module usb_tx (
     .recovery_seen   (recovery_seen),
     .fifo_valid      (lane_valid),
     .fifo_data       (lane_data),
+    .fifo_full       (lane_full),
     .fifo_ready      (lane_ready),
     .tx_data         (usb_tx_data),
     .tx_datak        (usb_tx_datak),

@@ -17,6 +17,7 @@ module usb_tx_lane #(
   output reg        recovery_seen,
   input             fifo_valid,
   input      [75:0] fifo_data,
+  input             fifo_full,
   output            fifo_ready,
   output reg [31:0] tx_data,
   output reg [3:0]  tx_datak,
@@ -72,7 +73,10 @@ module usb_tx_lane #(
   reg [8:0]  skp_count;
 
   wire skp_due = skp_count >= SKP_LIMIT;
-  wire wait_done = wait_count == START_WAIT;
+  // A payload unit starts once the FIFO behind it is full, or after
+  // START_WAIT cycles at the head. The core fills the FIFO faster than the
+  // lane drains it, so a full FIFO needs no further wait.
+  wire wait_done = (wait_count == START_WAIT) | fifo_full;
   wire unit_head = word_valid & word_sop & ~in_unit;
 
   // A core reset flushes the FIFO, so a unit in flight is dropped and the

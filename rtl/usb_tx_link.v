@@ -29,6 +29,7 @@ module usb_tx_link (
   input             rx_hdr_valid,
   input      [8:0]  rx_hdr_head,
   input             lane_empty,
+  input      [3:0]  lane_level,
   input             tx_valid,
   input      [95:0] tx_hdr,
   input             tx_has_data,
@@ -160,8 +161,8 @@ module usb_tx_link (
   wire       retry_start = link_live & ~restart & settled & lbad_rx;
 
   // Link timers in steps of four pcs_clk cycles. They start when the core
-  // takes a header, up to about 110 pcs cycles before its last symbol
-  // leaves the pins (four data packet starts and 23 words in the lane), and
+  // takes a header, up to about 50 pcs cycles before its last symbol
+  // leaves the pins (a data packet start and 23 words in the lane), and
   // see an LGOOD or LCRD about 12 cycles after it arrives. The counts cover
   // both, so that PENDING_HP_TIMER (375) and CREDIT_HP_TIMER (625,000) never
   // expire early: 127 steps (503 to 509 cycles) and 156,283 steps.
@@ -262,10 +263,15 @@ module usb_tx_link (
   // unit selection
   wire       w_free = ~fifo_valid | fifo_ready;
 
-  // A data packet starts only once the crossing FIFO is empty. Each one
-  // waits 20 cycles at the head of the lane, and a link command picked later
-  // can't pass it, so this keeps that wait to one data packet.
-  wire       lane_clear = lane_empty & ~fifo_valid;
+  // A data packet is picked only once the crossing FIFO is empty or holds
+  // nothing but link commands. Each data packet waits up to 20 cycles at the
+  // head of the lane, and a link command picked later can't pass it, so this
+  // keeps that wait to one data packet. Commands ahead of it are sent while
+  // its header crosses.
+  reg        fifo_command;
+  reg  [3:0] command_run;
+  reg        commands_only;
+  wire       lane_clear = (lane_empty | commands_only) & ~(fifo_valid & ~fifo_command);
   wire       pick_ok = w_free & (unit == UNIT_IDLE) & link_live & ~restart & ~halted;
   wire       header_waiting = (send_ptr != wr_ptr) & ~lrty_pending & ((send_ptr != sent_ptr) | (credits != 3'd0));
   wire       pick_lgood = pick_ok & (lgood_pending != 3'd0);
@@ -515,6 +521,27 @@ module usb_tx_link (
     if (!rst_n) fifo_valid <= 1'b0;
     else if (w_load) fifo_valid <= 1'b1;
     else if (fifo_ready) fifo_valid <= 1'b0;
+  end
+
+  // Link commands last written to the FIFO, counted up to its depth.
+  // commands_only follows the FIFO a cycle late, which keeps the pointer
+  // arithmetic off the pick, and a packet word written in that cycle clears
+  // it, so it is never set while a packet word is in the FIFO.
+  wire       fifo_push = fifo_valid & fifo_ready;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_command <= 1'b0;
+      command_run <= 4'd0;
+      commands_only <= 1'b0;
+    end else begin
+      if (w_load) fifo_command <= pick_command;
+      if (fifo_push) begin
+        if (!fifo_command) command_run <= 4'd0;
+        else if (command_run != 4'd8) command_run <= command_run + 4'd1;
+      end
+      commands_only <= (lane_level <= command_run) & ~(fifo_push & ~fifo_command);
+    end
   end
 
   // unit sequencing
