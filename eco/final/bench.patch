@@ -2,7 +2,7 @@ Testbench of the final revision (ITP regeneration), for patch -p1 from the repos
 Generated from the revision's sources with: git diff BASE FINAL -- tb
 
 diff --git a/tb/far_unit.sv b/tb/far_unit.sv
-index c37fc55..2fe1a47 100644
+index 1f0bea3..251777f 100644
 --- a/tb/far_unit.sv
 +++ b/tb/far_unit.sv
 @@ -76,6 +76,20 @@ module far_unit
@@ -26,7 +26,7 @@ index c37fc55..2fe1a47 100644
    function automatic void fail(string text);
      errors++;
      $display("BENCH FAIL fiber %0t ns cycle %0d: %s", $realtime, cycle, text);
-@@ -448,6 +462,18 @@ module far_unit
+@@ -511,6 +525,18 @@ module far_unit
      if (debug)
        $display("%0t far tx frame seq %0d carries %s", $realtime, seq, hdr_text(p.hdr));
      push_frame(p.has_data ? FR_DATA : FR_HDR, seq, {4'h0, tx_epoch}, body, corrupt, 1);
@@ -45,7 +45,7 @@ index c37fc55..2fe1a47 100644
    endfunction
  
    function automatic void push_ack(bit nak, bit start_ack, logic [3:0] epoch, logic [7:0] ack_seq);
-@@ -621,7 +647,7 @@ module far_unit
+@@ -684,7 +710,7 @@ module far_unit
  
    function automatic void drop_link(int cycles);
      link_down_cycles = cycles;
@@ -54,7 +54,7 @@ index c37fc55..2fe1a47 100644
      in_frame = 0;
      rx_open_before_drop = rx_open;
    endfunction
-@@ -646,7 +672,7 @@ module far_unit
+@@ -709,7 +735,7 @@ module far_unit
      context_keys.delete();
      stream_halted.delete();
      restarted.delete();
@@ -63,7 +63,7 @@ index c37fc55..2fe1a47 100644
      win.delete();
      win_seq.delete();
      replay_pos = -1;
-@@ -691,7 +717,7 @@ module far_unit
+@@ -756,7 +782,7 @@ module far_unit
      link_start_gap_min = 1000000;
      link_start_gap_max = 0;
      tx_state = TX_DOWN;
@@ -72,7 +72,7 @@ index c37fc55..2fe1a47 100644
      win.delete();
      win_seq.delete();
      replay_pos = -1;
-@@ -753,6 +779,10 @@ module far_unit
+@@ -829,6 +855,10 @@ module far_unit
      frames_discarded_by_dut = 0;
      replay_rounds = 0;
      max_held_slots = 0;
@@ -83,7 +83,7 @@ index c37fc55..2fe1a47 100644
    endfunction
  
    function automatic void far_reset();
-@@ -1384,6 +1414,14 @@ module far_unit
+@@ -1488,6 +1518,14 @@ module far_unit
          src_next[i]++;
        end
  
@@ -98,7 +98,7 @@ index c37fc55..2fe1a47 100644
      // transmit
      if (wq.size() == 0 && link_up && link_down_cycles == 0)
        schedule_frame();
-@@ -1392,6 +1430,13 @@ module far_unit
+@@ -1496,6 +1534,13 @@ module far_unit
      end
      else if (wq.size() > 0) begin
        word = wq.pop_front();
@@ -113,10 +113,10 @@ index c37fc55..2fe1a47 100644
          drop_tx_countdown--;
          if (drop_tx_countdown == 0)
 diff --git a/tb/prx_tb.sv b/tb/prx_tb.sv
-index 4dbf9ca..44eaf30 100644
+index 20d8a10..2867da5 100644
 --- a/tb/prx_tb.sv
 +++ b/tb/prx_tb.sv
-@@ -287,6 +287,329 @@ module prx_tb;
+@@ -292,6 +292,329 @@ module prx_tb;
                 u_far.src_dir[i], u_far.src_next[i], u_far.src_total[i]);
    endtask
  
@@ -446,7 +446,7 @@ index 4dbf9ca..44eaf30 100644
    // reset and bring-up
    task automatic release_core_reset();
      @(posedge core_clk);
-@@ -305,6 +628,7 @@ module prx_tb;
+@@ -310,6 +633,7 @@ module prx_tb;
      note_reset();
      core_rst_n = 1'b0;
      pcs_rst_n = 1'b0;
@@ -454,7 +454,7 @@ index 4dbf9ca..44eaf30 100644
      pcs_cycles(8);
      #0.7;
      pcs_rst_n = 1'b1;
-@@ -313,8 +637,10 @@ module prx_tb;
+@@ -318,8 +642,10 @@ module prx_tb;
      u_far.note_dut_reset();
      u_far.dut_replay_cycles = int'(2048.0 * core_period / PCS_PERIOD);
      core_cycles(2);
@@ -466,7 +466,7 @@ index 4dbf9ca..44eaf30 100644
      pcs_cycles(4);
      u_far.link_up = 1;
      u_usb.request_u0 = 1;
-@@ -452,6 +778,10 @@ module prx_tb;
+@@ -457,6 +783,10 @@ module prx_tb;
        fail($sformatf("LGOOD %0d pcs cycles after its header", u_usb.lgood_turnaround_max));
      $display("run %s: usb errors %0d, fiber errors %0d, ahb errors %0d, bench errors %0d", test, u_usb.errors,
               u_far.errors, u_ahb.errors, tb_errors);
@@ -477,7 +477,7 @@ index 4dbf9ca..44eaf30 100644
      if (total_errors() == 0)
        $display("BENCH PASS");
      else
-@@ -944,9 +1274,10 @@ module prx_tb;
+@@ -953,9 +1283,10 @@ module prx_tb;
                       u_usb.lrty_received - lrty, u_usb.delayed_resends - resends));
    endtask
  
@@ -491,7 +491,7 @@ index 4dbf9ca..44eaf30 100644
    task automatic restart_init_in_wait();
      int inits;
      int n;
-@@ -962,7 +1293,7 @@ module prx_tb;
+@@ -971,7 +1302,7 @@ module prx_tb;
        n++;
      end
      h = make_tp(7'd22, 4'(1 + restart_headers / 32), 1'b1, SUB_STATUS, 5'(restart_headers), 5'd0, 1'b0);
@@ -500,7 +500,7 @@ index 4dbf9ca..44eaf30 100644
      restart_headers++;
      pcs_cycles(150);
      u_usb.enter_polling(60);
-@@ -1369,8 +1700,6 @@ module prx_tb;
+@@ -1378,8 +1709,6 @@ module prx_tb;
      int out_ep;
      int in_ep;
      int n;
@@ -509,7 +509,7 @@ index 4dbf9ca..44eaf30 100644
      watchdog_ns = $realtime + 300000.0;
      bring_up(0);
      u_usb.gap_percent = 3;
-@@ -1450,27 +1779,6 @@ module prx_tb;
+@@ -1459,27 +1788,6 @@ module prx_tb;
      check_counter(CNT_USB_CRC_ERRORS, 3, "USB_CRC_ERRORS after payloads of the wrong length");
      check_counter(CNT_PAYLOAD_ABORTS, 4, "PAYLOAD_ABORTS after payloads of the wrong length");
  
@@ -537,7 +537,7 @@ index 4dbf9ca..44eaf30 100644
      quiesce_and_check();
      check_link_counters(1, 0, 1);
      check_counters_kept(CNT_USB_HEADERS_RX);
-@@ -5074,6 +5382,380 @@ module prx_tb;
+@@ -5228,6 +5536,380 @@ module prx_tb;
      end
    endtask
  
@@ -918,7 +918,7 @@ index 4dbf9ca..44eaf30 100644
    // Port configuration LMPs after a link initialization, at both roles. The partner sends its
    // Port Capability and, as the host, its Port Configuration once the proxy's Port Capability
    // is in.
-@@ -5229,15 +5911,20 @@ module prx_tb;
+@@ -5709,15 +6391,20 @@ module prx_tb;
    endtask
  
    // run selection
@@ -942,7 +942,7 @@ index 4dbf9ca..44eaf30 100644
        "back_to_back": begin
          run_back_to_back();
          run_long_payload();
-@@ -5247,16 +5934,20 @@ module prx_tb;
+@@ -5728,16 +6415,20 @@ module prx_tb;
          run_reset_core();
          run_reset_loss();
          run_halt_queue();
@@ -963,7 +963,7 @@ index 4dbf9ca..44eaf30 100644
          run_port_config();
        end
        "usb_errors": begin
-@@ -5300,8 +5991,13 @@ module prx_tb;
+@@ -5784,8 +6475,13 @@ module prx_tb;
        "epoch": begin
          run_epoch();
          run_link_drop();
@@ -978,7 +978,7 @@ index 4dbf9ca..44eaf30 100644
        "control_order": run_control_order();
        "link_drop":     run_link_drop();
        "credit_return": run_credit_return();
-@@ -5332,6 +6028,15 @@ module prx_tb;
+@@ -5817,6 +6513,15 @@ module prx_tb;
        "ack_interval":  run_ack_interval();
        "link_restart":  run_link_restart();
        "long_payload":  run_long_payload();
@@ -1018,7 +1018,7 @@ index 6d239e0..608fe7f 100644
      logic [95:0] h;
      h = '0;
 diff --git a/tb/usb_partner.sv b/tb/usb_partner.sv
-index f38586b..8ff7c39 100644
+index 9c91f5f..ef94761 100644
 --- a/tb/usb_partner.sv
 +++ b/tb/usb_partner.sv
 @@ -22,11 +22,13 @@ module usb_partner
@@ -1087,7 +1087,7 @@ index f38586b..8ff7c39 100644
    bit          rx_locked = 1'b0;
    logic [15:0] rx_lfsr;
    logic [2:0]  rx_hseq = 0;
-@@ -439,6 +449,7 @@ module usb_partner
+@@ -443,6 +453,7 @@ module usb_partner
      tx_hseq = 0;
      rx_locked = 0;
      raw_q.delete();
@@ -1095,7 +1095,7 @@ index f38586b..8ff7c39 100644
      rx_state = RX_IDLE;
      rx_dph_pending = 0;
      rx_wait_lrty = 0;
-@@ -480,6 +491,15 @@ module usb_partner
+@@ -485,6 +496,15 @@ module usb_partner
      return link_state == LINK_U0;
    endfunction
  
@@ -1111,7 +1111,7 @@ index f38586b..8ff7c39 100644
    function automatic bit rx_in_payload();
      return rx_state == RX_DPP;
    endfunction
-@@ -882,6 +902,7 @@ module usb_partner
+@@ -891,6 +911,7 @@ module usb_partner
      rx_wait_lrty = 0;
      rx_locked = 0;
      raw_q.delete();
@@ -1119,7 +1119,7 @@ index f38586b..8ff7c39 100644
      rx_state = RX_IDLE;
      rx_dph_pending = 0;
      words_since_skp = 0;
-@@ -1050,6 +1071,10 @@ module usb_partner
+@@ -1059,6 +1080,10 @@ module usb_partner
    function automatic void take_header(logic [95:0] h, logic [15:0] crc, logic [15:0] control);
      if (debug)
        $display("%0t usb rx hdr seq %0d %s", $realtime, control[2:0], hdr_text(h));
@@ -1130,7 +1130,7 @@ index f38586b..8ff7c39 100644
      if (crc != header_crc16(h)) begin
        fail($sformatf("header with bad CRC-16 %h, expected %h: %s", crc, header_crc16(h), hdr_text(h)));
        return;
-@@ -1060,10 +1085,22 @@ module usb_partner
+@@ -1069,10 +1094,22 @@ module usb_partner
      end
      check_delayed(h, control);
      dl_resend[control[2:0]] = 1;
@@ -1153,7 +1153,7 @@ index f38586b..8ff7c39 100644
      if (control[2:0] != rx_hseq) begin
        fail($sformatf("header sequence %0d, expected %0d", control[2:0], rx_hseq));
        lc_q.push_back(LC_LBAD);
-@@ -1106,6 +1143,10 @@ module usb_partner
+@@ -1115,6 +1152,10 @@ module usb_partner
        lcrd_granted++;
      end
      rx_dph_dropped = 0;
@@ -1164,7 +1164,7 @@ index f38586b..8ff7c39 100644
      taken_log.push_back(h);
      taken_cycle.push_back(cycle);
      if (h[4:0] == TYPE_LMP)
-@@ -1118,6 +1159,15 @@ module usb_partner
+@@ -1127,6 +1168,15 @@ module usb_partner
        header_from_dut(h);
    endfunction
  
@@ -1180,7 +1180,7 @@ index f38586b..8ff7c39 100644
    function automatic logic [95:0] make_port_lmp(logic [31:0] dw0, logic [31:0] dw1);
      return {32'd0, dw1, dw0};
    endfunction
-@@ -1627,6 +1677,7 @@ module usb_partner
+@@ -1647,6 +1697,7 @@ module usb_partner
                return;
              end
              rx_count = 0;
@@ -1188,7 +1188,7 @@ index f38586b..8ff7c39 100644
              if (s == K_SHP) begin
                if (rx_dph_pending) begin
                  dph_without_dpp++;
-@@ -1837,12 +1888,14 @@ module usb_partner
+@@ -1857,12 +1908,14 @@ module usb_partner
      if (usb_u0 && !usb_recovery && link_state == LINK_U0) begin
        if (!rx_locked) begin
          raw_q.push_back(word);
@@ -1203,7 +1203,7 @@ index f38586b..8ff7c39 100644
            end
            else if (d >= 0) begin
              if (scrambler_offset >= 0 && d != scrambler_offset)
-@@ -1851,14 +1904,19 @@ module usb_partner
+@@ -1871,14 +1924,19 @@ module usb_partner
              rx_locked = 1;
              rx_lfsr = 16'hFFFF;
              rx_words_since_skp = 0;

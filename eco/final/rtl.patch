@@ -457,7 +457,7 @@ index f94059c..c0c0a11 100644
          .pl_data              (f2u_pl_data),
          .pl_first             (f2u_pl_first),
 diff --git a/rtl/usb_tx.v b/rtl/usb_tx.v
-index e9a0ed2..3cc045e 100644
+index 5da9c00..2dc8e08 100644
 --- a/rtl/usb_tx.v
 +++ b/rtl/usb_tx.v
 @@ -43,7 +43,11 @@ module usb_tx (
@@ -473,7 +473,7 @@ index e9a0ed2..3cc045e 100644
  );
  
    wire        lane_rst_n;
-@@ -62,6 +66,10 @@ module usb_tx (
+@@ -64,6 +68,10 @@ module usb_tx (
    wire        timer_step;
    wire        link_usable;
    wire        lane_empty;
@@ -484,7 +484,7 @@ index e9a0ed2..3cc045e 100644
  
    reset_sync u_lane_reset (
      .clk       (pcs_clk),
-@@ -230,7 +238,27 @@ module usb_tx (
+@@ -236,7 +244,27 @@ module usb_tx (
      .fifo_ready      (lane_ready),
      .tx_data         (usb_tx_data),
      .tx_datak        (usb_tx_datak),
@@ -514,7 +514,7 @@ index e9a0ed2..3cc045e 100644
  
  endmodule
 diff --git a/rtl/usb_tx_lane.v b/rtl/usb_tx_lane.v
-index 11292a0..3a30213 100644
+index 1d54183..bd81537 100644
 --- a/rtl/usb_tx_lane.v
 +++ b/rtl/usb_tx_lane.v
 @@ -2,7 +2,10 @@
@@ -529,7 +529,7 @@ index 11292a0..3a30213 100644
  module usb_tx_lane #(
    parameter START_WAIT = 20,
    parameter SKP_LIMIT  = 152
-@@ -20,7 +23,11 @@ module usb_tx_lane #(
+@@ -21,7 +24,11 @@ module usb_tx_lane #(
    output            fifo_ready,
    output reg [31:0] tx_data,
    output reg [3:0]  tx_datak,
@@ -542,7 +542,7 @@ index 11292a0..3a30213 100644
  );
  
    // pin registers
-@@ -30,6 +37,8 @@ module usb_tx_lane #(
+@@ -31,6 +38,8 @@ module usb_tx_lane #(
    wire link_ok = pin_u0 & ~pin_recovery;
    wire u0_rise = pin_u0 & ~u0_seen;
  
@@ -551,7 +551,7 @@ index 11292a0..3a30213 100644
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        pin_u0 <= 1'b0;
-@@ -163,6 +172,38 @@ module usb_tx_lane #(
+@@ -167,6 +176,38 @@ module usb_tx_lane #(
      word_data <= fifo_data[63:0];
    end
  
@@ -590,7 +590,7 @@ index 11292a0..3a30213 100644
    // word to send
    reg [31:0] sel_data;
    reg [3:0]  sel_k;
-@@ -176,10 +217,10 @@ module usb_tx_lane #(
+@@ -180,10 +221,10 @@ module usb_tx_lane #(
      end else begin
        sel_skp <= send_skp;
        if (send_low) begin
@@ -604,10 +604,10 @@ index 11292a0..3a30213 100644
        end else begin
          sel_data <= 32'h0;
 diff --git a/rtl/usb_tx_link.v b/rtl/usb_tx_link.v
-index b8c8fbe..5e6cf87 100644
+index 3b6a7cc..d0d8c55 100644
 --- a/rtl/usb_tx_link.v
 +++ b/rtl/usb_tx_link.v
-@@ -119,7 +119,6 @@ module usb_tx_link (
+@@ -120,7 +120,6 @@ module usb_tx_link (
    reg  [2:0] ack_ptr;
    reg  [2:0] send_ptr;
    reg  [2:0] sent_ptr;
@@ -615,7 +615,7 @@ index b8c8fbe..5e6cf87 100644
    reg  [2:0] ack_seq;
    reg  [2:0] credits;
    reg  [1:0] lcrd_expect;
-@@ -136,13 +135,12 @@ module usb_tx_link (
+@@ -137,13 +136,12 @@ module usb_tx_link (
    reg        advert_wait;
    reg        halted;
    reg  [3:0] release_owed;
@@ -630,7 +630,7 @@ index b8c8fbe..5e6cf87 100644
  
    // The partner's advertisement is the first LGOOD after the restart. It
    // may acknowledge any header that was sent and is still held, so the
-@@ -194,7 +192,6 @@ module usb_tx_link (
+@@ -195,7 +193,6 @@ module usb_tx_link (
    wire         answer_next = ~init_release & (answer_asked | (answer_due & ~(lmp_take & ~capability_due)));
  
    assign lmp_take = buffer_ready & lmp_due & ~restart;
@@ -638,7 +638,7 @@ index b8c8fbe..5e6cf87 100644
  
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -239,6 +236,7 @@ module usb_tx_link (
+@@ -240,6 +237,7 @@ module usb_tx_link (
    reg  [1:0]   hdr_index;
    reg  [95:0]  hdr;
  
@@ -646,7 +646,7 @@ index b8c8fbe..5e6cf87 100644
    always @* begin
      case (send_ptr[1:0])
        2'd0:    entry_out = entry0[111:96];
-@@ -246,6 +244,7 @@ module usb_tx_link (
+@@ -247,6 +245,7 @@ module usb_tx_link (
        2'd2:    entry_out = entry2[111:96];
        default: entry_out = entry3[111:96];
      endcase
@@ -654,7 +654,7 @@ index b8c8fbe..5e6cf87 100644
    end
  
    // An entry stays unchanged until its LGOOD, so the header being sent is
-@@ -274,9 +273,9 @@ module usb_tx_link (
+@@ -280,9 +279,9 @@ module usb_tx_link (
    wire       pick_lcrd = pick_ok & ~lbad_pending & (lgood_pending == 3'd0) & ~lrty_pending
                         & (lcrd_owed != 3'd0) & hq_space_ok & ~advert_wait;
    wire       pick_command = pick_lbad | pick_lgood | pick_lrty | pick_lcrd;
@@ -667,7 +667,7 @@ index b8c8fbe..5e6cf87 100644
    wire       new_header = send_ptr == sent_ptr;
  
    reg [10:0] command;
-@@ -307,22 +306,18 @@ module usb_tx_link (
+@@ -313,22 +312,18 @@ module usb_tx_link (
    reg  [15:0] hdr_lcw;
    wire [4:0]  lcw_crc5;
  
@@ -695,7 +695,7 @@ index b8c8fbe..5e6cf87 100644
      hdr_lcw[8:0] <= {6'd0, hdr_seq};
    end
  
-@@ -611,29 +606,15 @@ module usb_tx_link (
+@@ -638,29 +633,15 @@ module usb_tx_link (
    end
  
    wire [2:0] wr_ptr_next = accept ? wr_ptr + 3'd1 : wr_ptr;
@@ -732,7 +732,7 @@ index b8c8fbe..5e6cf87 100644
  
    always @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -655,14 +636,11 @@ module usb_tx_link (
+@@ -682,14 +663,11 @@ module usb_tx_link (
        halted <= 1'b0;
        release_owed <= 4'd0;
        link_fault <= 1'b0;
@@ -747,7 +747,7 @@ index b8c8fbe..5e6cf87 100644
        tx_done <= lgood_done | (release_owed != 4'd0);
        release_owed <= release_owed + {1'b0, release_count} - {3'd0, release_done};
        link_fault <= fault;
-@@ -674,7 +652,10 @@ module usb_tx_link (
+@@ -701,7 +679,10 @@ module usb_tx_link (
        // partner can acknowledge.
        if (restart) begin
          send_ptr <= ack_ptr_next;
@@ -759,7 +759,7 @@ index b8c8fbe..5e6cf87 100644
          credits <= 3'd0;
          lcrd_expect <= 2'd0;
          lcrd_owed <= 3'd4;
-@@ -701,6 +682,9 @@ module usb_tx_link (
+@@ -728,6 +709,9 @@ module usb_tx_link (
          else if (pick_header) send_ptr <= send_ptr + 3'd1;
          else if (lgood_accept && (send_ptr == ack_ptr)) send_ptr <= send_ptr + 3'd1;
  
