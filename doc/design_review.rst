@@ -706,9 +706,9 @@ Cases R1 to R4 concern this release's own changes.
      - The terms of the 320-cycle LGOOD bound add up to 322 cycles when the
        LCRDs that follow each LGOOD are counted ahead of the last LGOOD.
      - Medium
-     - Open: the bound's derivation is not redone in release 1.3. The
-       bench's worst case is 300 cycles over eight rounds of random
-       traffic.
+     - Open: the bound's derivation is not redone. The bench's worst case
+       is 292 cycles over eight rounds of random traffic in release 1.4
+       (300 in release 1.3), and 298 over the twelve runs.
      - Part ``lgood_bound`` (measured, not derived)
    * - R8
      - A data packet now starts only with the crossing FIFO empty, which
@@ -722,8 +722,8 @@ Cases R1 to R4 concern this release's own changes.
        waits at most 20 cycles, so the bound's terms are unchanged.
      - Part ``out_rate`` in run ``back_to_back`` (48 OUT packets of 1,024
        bytes for four endpoints at the device side): 294.3 pcs_clk cycles a
-       packet before, 282.1 after. Part ``lgood_bound``: worst LGOOD 300
-       cycles before, 294 after
+       packet before, 282.2 after. Part ``lgood_bound``: worst LGOOD 300
+       cycles before, 292 after
    * - R9
      - A write of ``ROLE`` after the link initialization leaves the device
        side without its Port Configuration, and its partner leaves

@@ -2795,9 +2795,10 @@ release 1.3 was built, and are not mended in it. No bench run covers them.
 * The block reads only the SubType of a received LMP, accepts every Port
   Configuration, does not time the partner's Port Capability, and answers
   once when two arrive before the first answer has been queued.
-* The worst LGOOD delay in the bench is 300 pcs_clk cycles, from eight rounds
-  of random traffic. The bound of 320 is not derived with the LCRDs that may
-  leave between the LGOODs ahead of it (design review, case R7).
+* The worst LGOOD delay in the bench is 292 pcs_clk cycles in the
+  ``lgood_bound`` part, from eight rounds of random traffic, and 298 over the
+  twelve runs. The bound of 320 is not derived with the LCRDs that may leave
+  between the LGOODs ahead of it (design review, case R7).
 * A timed-out IN context waits in the idle-cycle scan for room that it does not
   need, and other DPHs are answered NRDY while it waits.
 * With two OUT endpoints sharing one free far slot, every packet goes through
