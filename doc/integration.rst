@@ -291,6 +291,28 @@ of both revisions. No metal-only ECO ships with this release.
   pcs_clk cycles holds with data packets ahead (interface, section Link
   rules), so a partner's PENDING_HP_TIMER keeps its margin.
 
+Release 1.4
+-----------
+
+Release 1.4 lays both revisions out again in the outline, pins, pin order,
+macros, power grid and feed points of the earlier releases, with three
+mends of the RTL. No metal-only ECO ships with it.
+
+* Two units must be of the same release. At the device side a unit of 1.4
+  forwards the device's TP ACK of every OUT endpoint other than 0, which a
+  unit of 1.3 at the host side would deliver to its host. At the host side a
+  unit of 1.4 needs those ACKs, so facing a unit of 1.3 each OUT endpoint
+  with a context stops after 14 packets.
+* An OUT endpoint whose device holds it takes at most 14 of the 16 far
+  slots, so a control transfer and another endpoint go ahead on any length
+  of fiber (interface, section Far slots of an OUT endpoint). Two endpoints
+  held at once can still take all sixteen.
+* A DPH that is already on its way when a standard request's mark frees its
+  packet leaves with its own payload.
+* Data packets leave the USB port about 282 pcs_clk cycles apart when the
+  next one is ready. The LGOOD bound of 320 cycles holds, and an LGOOD now
+  waits behind a whole data packet more often than in release 1.3.
+
 Software
 --------
 
@@ -311,5 +333,6 @@ local answers, as the interface document's known limitations say.
 A bulk stream does not reach line rate in this release (see the interface
 document, Known limitations). A stream of one IN endpoint keeps its
 short-fiber rate up to a round trip of about 27 us, which is roughly 2.7 km of
-fiber, because it has the fourteen slots of the prefetch pool. A longer fiber
-works at a lower rate.
+fiber, because it has the fourteen slots of the prefetch pool. A stream of
+one OUT endpoint has fourteen far slots and keeps its rate up to a round trip
+of about 30 us. A longer fiber works at a lower rate.
