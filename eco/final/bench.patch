@@ -2,10 +2,10 @@ Testbench of the final revision (ITP regeneration), for patch -p1 from the repos
 Generated from the revision's sources with: git diff BASE FINAL -- tb
 
 diff --git a/tb/far_unit.sv b/tb/far_unit.sv
-index 1f0bea3..251777f 100644
+index 49dda17..93bffe4 100644
 --- a/tb/far_unit.sv
 +++ b/tb/far_unit.sv
-@@ -76,6 +76,20 @@ module far_unit
+@@ -78,6 +78,20 @@ module far_unit
    int last_free_slots = -1;
    int last_free_headers = -1;
  
@@ -26,7 +26,7 @@ index 1f0bea3..251777f 100644
    function automatic void fail(string text);
      errors++;
      $display("BENCH FAIL fiber %0t ns cycle %0d: %s", $realtime, cycle, text);
-@@ -511,6 +525,18 @@ module far_unit
+@@ -513,6 +527,18 @@ module far_unit
      if (debug)
        $display("%0t far tx frame seq %0d carries %s", $realtime, seq, hdr_text(p.hdr));
      push_frame(p.has_data ? FR_DATA : FR_HDR, seq, {4'h0, tx_epoch}, body, corrupt, 1);
@@ -45,16 +45,16 @@ index 1f0bea3..251777f 100644
    endfunction
  
    function automatic void push_ack(bit nak, bit start_ack, logic [3:0] epoch, logic [7:0] ack_seq);
-@@ -684,7 +710,7 @@ module far_unit
+@@ -686,7 +712,7 @@ module far_unit
  
    function automatic void drop_link(int cycles);
      link_down_cycles = cycles;
 -    wq.delete();
 +    wq_flush();
+     if (in_frame && fstart[15:8] inside {FR_HDR, FR_DATA})
+       frames_cut_by_drop++;
      in_frame = 0;
-     rx_open_before_drop = rx_open;
-   endfunction
-@@ -709,7 +735,7 @@ module far_unit
+@@ -713,7 +739,7 @@ module far_unit
      context_keys.delete();
      stream_halted.delete();
      restarted.delete();
@@ -63,7 +63,7 @@ index 1f0bea3..251777f 100644
      win.delete();
      win_seq.delete();
      replay_pos = -1;
-@@ -756,7 +782,7 @@ module far_unit
+@@ -760,7 +786,7 @@ module far_unit
      link_start_gap_min = 1000000;
      link_start_gap_max = 0;
      tx_state = TX_DOWN;
@@ -72,7 +72,7 @@ index 1f0bea3..251777f 100644
      win.delete();
      win_seq.delete();
      replay_pos = -1;
-@@ -829,6 +855,10 @@ module far_unit
+@@ -833,6 +859,10 @@ module far_unit
      frames_discarded_by_dut = 0;
      replay_rounds = 0;
      max_held_slots = 0;
@@ -83,7 +83,7 @@ index 1f0bea3..251777f 100644
    endfunction
  
    function automatic void far_reset();
-@@ -1488,6 +1518,14 @@ module far_unit
+@@ -1492,6 +1522,14 @@ module far_unit
          src_next[i]++;
        end
  
@@ -98,7 +98,7 @@ index 1f0bea3..251777f 100644
      // transmit
      if (wq.size() == 0 && link_up && link_down_cycles == 0)
        schedule_frame();
-@@ -1496,6 +1534,13 @@ module far_unit
+@@ -1500,6 +1538,13 @@ module far_unit
      end
      else if (wq.size() > 0) begin
        word = wq.pop_front();
@@ -113,7 +113,7 @@ index 1f0bea3..251777f 100644
          drop_tx_countdown--;
          if (drop_tx_countdown == 0)
 diff --git a/tb/prx_tb.sv b/tb/prx_tb.sv
-index 20d8a10..2867da5 100644
+index b1c0423..6d7fa7b 100644
 --- a/tb/prx_tb.sv
 +++ b/tb/prx_tb.sv
 @@ -292,6 +292,329 @@ module prx_tb;
@@ -537,7 +537,7 @@ index 20d8a10..2867da5 100644
      quiesce_and_check();
      check_link_counters(1, 0, 1);
      check_counters_kept(CNT_USB_HEADERS_RX);
-@@ -5228,6 +5536,380 @@ module prx_tb;
+@@ -5230,6 +5538,380 @@ module prx_tb;
      end
    endtask
  
@@ -918,7 +918,7 @@ index 20d8a10..2867da5 100644
    // Port configuration LMPs after a link initialization, at both roles. The partner sends its
    // Port Capability and, as the host, its Port Configuration once the proxy's Port Capability
    // is in.
-@@ -5709,15 +6391,20 @@ module prx_tb;
+@@ -5711,15 +6393,20 @@ module prx_tb;
    endtask
  
    // run selection
@@ -942,7 +942,7 @@ index 20d8a10..2867da5 100644
        "back_to_back": begin
          run_back_to_back();
          run_long_payload();
-@@ -5728,16 +6415,20 @@ module prx_tb;
+@@ -5730,16 +6417,20 @@ module prx_tb;
          run_reset_core();
          run_reset_loss();
          run_halt_queue();
@@ -963,7 +963,7 @@ index 20d8a10..2867da5 100644
          run_port_config();
        end
        "usb_errors": begin
-@@ -5784,8 +6475,13 @@ module prx_tb;
+@@ -5786,8 +6477,13 @@ module prx_tb;
        "epoch": begin
          run_epoch();
          run_link_drop();
@@ -978,7 +978,7 @@ index 20d8a10..2867da5 100644
        "control_order": run_control_order();
        "link_drop":     run_link_drop();
        "credit_return": run_credit_return();
-@@ -5817,6 +6513,15 @@ module prx_tb;
+@@ -5819,6 +6515,15 @@ module prx_tb;
        "ack_interval":  run_ack_interval();
        "link_restart":  run_link_restart();
        "long_payload":  run_long_payload();
