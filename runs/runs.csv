@@ -103,3 +103,6 @@ rel12,2026-12-21,7b9f89f,make signoff from a clean clone,0.241,0.000,3.088,0.108
 13-base10,2026-12-21,d69bc23,whole sign-off 13-base10,0.355,0.000,2.429,0.105,,0,1176328,58069,54.2,"SIGNOFF PASS (30 checks, figures recorded): all 1.3 mends; power 37.29 mW; coverage 99.19/97.59; mutants 27 of 30 and 20 of 20; utilization 54.2% misses 50 +- 3 (pending); DEF rebuilt byte for byte at 55fab54 (r35)"
 13-final6,2026-12-21,d69bc23,whole sign-off 13-final6,0.098,0.000,1.656,0.025,,0,1196836,59045,55.2,"SIGNOFF PASS (30 checks, figures recorded): all 1.3 mends in the final revision; hold 0.025 ns is removal of core_rst_n into the ITP timer synchronizer in shift mode, data paths +0.108; ITP delta error 0.76 units over 8 ITPs; power 40.22 mW; mutants 28 of 30 and 20 of 20 (r35)"
 rel13,2026-12-21,d4f950d,make signoff from a clean clone,0.355,0.000,2.429,0.105,,0,1176328,58069,54.2,"release run of 1.3 (tag v1.3): 8 of 9 steps passed in 52.5 min; SIGNOFF PASS on base and final (30 checks each, record passed against runs/signoff.csv); both DEFs byte for byte those of 13-base10 and 13-final6; floorplan-base failed on utilization 54.2%, which later commits report as open (r35)"
+14-base1,2026-12-21,2b2f4c5,whole sign-off 14-base1,0.255,0.000,2.871,0.108,,0,1189611,59278,54.8,"SIGNOFF FAIL: bench, coverage, mutants and gatesim failed on fiber_errors with seed 1 (FIB_REPLAYS 7 against 5 rounds seen and 1 NAK), a frame cut by the part's link drop that the far unit never counted; bench mended, layout kept (r37)"
+14-base2,2026-12-21,15410cc,whole sign-off 14-base2,0.255,0.000,2.871,0.108,,0,1189611,59278,54.8,"SIGNOFF PASS (30 checks, figures recorded): the three mends of release 1.4; out_rate 282.2; power 38.12 mW; coverage 99.20/97.55; mutants 28 of 30 and 20 of 20; utilization 54.8% misses 50 +- 3 (pending) (r37)"
+14-final1,2026-12-21,15410cc,whole sign-off 14-final1,0.233,0.000,1.866,0.029,,0,1216492,60546,56.1,"SIGNOFF PASS (30 checks, figures recorded): the three mends in the final revision; hold 0.029 ns is removal of core_rst_n into the ITP timer synchronizer in shift mode, data paths +0.113; ITP delta error 0.92 units over 8 ITPs; power 40.15 mW; coverage 99.22/97.72; mutants 28 of 30 and 20 of 20 (r37)"
