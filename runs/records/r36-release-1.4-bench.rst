@@ -164,3 +164,8 @@ Not checked
   the payload's read before that DPH's LGOOD can arrive, which it does
   today. No part would catch a change of that order.
 * Any ``EP_CONTEXTS`` other than 8.
+* A data packet can now be taken with up to eight link commands still in
+  the crossing FIFO ahead of it. The argument that these are LGOODs and
+  LCRDs that the 320-cycle bound already counts was not worked through with
+  the LCRDs among them, which the bound's derivation leaves out as well
+  (design review, R7). The bound rests on the bench's worst of 298 cycles.
