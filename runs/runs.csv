@@ -106,3 +106,4 @@ rel13,2026-12-21,d4f950d,make signoff from a clean clone,0.355,0.000,2.429,0.105
 14-base1,2026-12-21,2b2f4c5,whole sign-off 14-base1,0.255,0.000,2.871,0.108,,0,1189611,59278,54.8,"SIGNOFF FAIL: bench, coverage, mutants and gatesim failed on fiber_errors with seed 1 (FIB_REPLAYS 7 against 5 rounds seen and 1 NAK), a frame cut by the part's link drop that the far unit never counted; bench mended, layout kept (r37)"
 14-base2,2026-12-21,15410cc,whole sign-off 14-base2,0.255,0.000,2.871,0.108,,0,1189611,59278,54.8,"SIGNOFF PASS (30 checks, figures recorded): the three mends of release 1.4; out_rate 282.2; power 38.12 mW; coverage 99.20/97.55; mutants 28 of 30 and 20 of 20; utilization 54.8% misses 50 +- 3 (pending) (r37)"
 14-final1,2026-12-21,15410cc,whole sign-off 14-final1,0.233,0.000,1.866,0.029,,0,1216492,60546,56.1,"SIGNOFF PASS (30 checks, figures recorded): the three mends in the final revision; hold 0.029 ns is removal of core_rst_n into the ITP timer synchronizer in shift mode, data paths +0.113; ITP delta error 0.92 units over 8 ITPs; power 40.15 mW; coverage 99.22/97.72; mutants 28 of 30 and 20 of 20 (r37)"
+rel14,2026-12-21,56724e0,make signoff from a clean clone,0.255,0.000,2.871,0.108,,0,1189611,59278,54.8,"release run of 1.4 (tag v1.4): 9 of 9 steps passed in 52.0 min; SIGNOFF PASS on base and final (30 checks each, record passed against runs/signoff.csv); both DEFs byte for byte those of 14-base2 and 14-final1; floorplan-base passed with utilization open as signoff/pending lists (r37)"

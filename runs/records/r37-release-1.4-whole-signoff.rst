@@ -150,6 +150,31 @@ survivors are those of earlier releases, ``u_fib_tx.slot_busy[2]`` stuck at 0
 survivor of release 1.3 in ``lane_clear`` (``rtl/usb_tx_link.v``) was not
 among the mutants drawn this time, and no test for it was added.
 
+Release run
+-----------
+
+``make signoff`` ran in a fresh clone of the tag ``v1.4`` (run rel14) in
+52.0 minutes, and all nine steps passed. Both revisions ended in SIGNOFF
+PASS with the record check passing against ``runs/signoff.csv`` (18 and 20
+figures), and both DEFs came out byte for byte those of 14-base2 and
+14-final1 (sha256 ``40b1735d...`` and ``0c64984a...``).
+
+::
+
+    build-base         passed
+    run-base           passed         SIGNOFF PASS prx-base: 30 passed; not applicable: lock, rebuilt, levels, faults
+    checks-base        passed         4 passed, 0 failed
+    floorplan-base     passed         check: 0 failed, 1 open as signoff/pending lists
+    build-final        passed
+    run-final          passed         SIGNOFF PASS prx-final: 30 passed; not applicable: lock, rebuilt, levels, faults
+    checks-final       passed         4 passed, 0 failed
+    floorplan-final    passed         check: 0 failed
+    last-tx            passed         last_tx_stage: PASS
+    make signoff: 0 of 9 steps failed
+
+The lock check is not applicable in the clone, which has no copy of the
+locked limits beside it, as in earlier release runs.
+
 Not checked
 -----------
 
