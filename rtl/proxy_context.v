@@ -6,7 +6,7 @@
 // endpoint 0. At the host side a request that has waited through two ticks of
 // the request timer ends, so that its ERDY lets the host ask again, and an OUT
 // endpoint other than 0 counts the packets that its far device has not yet
-// acknowledged.
+// acknowledged and tells the engine whether it holds none.
 module proxy_context #(
   parameter ENDPOINT_FAR_SLOTS = 14
 ) (
@@ -61,7 +61,8 @@ module proxy_context #(
   input  [1:0]  new_count,
   input  [11:0] new_entry0,
   input  [11:0] new_entry1,
-  input         far_room,
+  input         far_first_room,
+  input         far_more_room,
 
   // state, sequence numbers after this cycle's commit
   output        valid,
@@ -73,6 +74,7 @@ module proxy_context #(
   output [4:0]  far_sequence,
   output        far_stop,
   output [4:0]  far_count,
+  output        far_idle,
   output        nrdy,
   output        request,
   output        prefetched,
@@ -142,16 +144,22 @@ module proxy_context #(
   assign entry1_equal = (count_reg == 2'd2) & (distance1 == 5'd0);
 
   // Far slots of an OUT endpoint. Only the host side keeps far_sequence up to
-  // date, so the engine reads far_stop and far_count there alone. An endpoint
-  // whose far device still owes ACKs takes a further slot only while the
-  // engine's far_room allows it, or when an ERDY has reserved one for it.
+  // date, so the engine reads far_stop, far_count and far_idle there alone.
+  // A halted context counts nothing, because the far unit's reset or the
+  // STALL has ended every packet that it had sent. A context that holds no
+  // far slot, free ones included, keeps one in reserve for its first packet,
+  // so a first packet needs only far_first_room and a further one
+  // far_more_room, unless an ERDY has reserved the slot.
   wire far_endpoint;
+  wire far_capable;
 
-  assign far_endpoint    = valid_reg & ~direction_reg & (endpoint_reg != 4'd0);
+  assign far_capable     = ~direction_reg & (endpoint_reg != 4'd0);
+  assign far_endpoint    = valid_reg & far_capable & ~halted_reg;
   assign far_outstanding = expected_reg - far_sequence_reg;
   assign far_count       = far_endpoint ? far_outstanding : 5'd0;
-  assign far_stop        = far_endpoint
-                         & ((far_outstanding >= ENDPOINT_FAR_SLOTS) | ((far_outstanding != 5'd0) & ~asked_reg & ~far_room));
+  assign far_idle        = ~valid_reg | (far_capable & (far_count == 5'd0));
+  assign far_stop        = far_endpoint & ((far_outstanding >= ENDPOINT_FAR_SLOTS)
+                                           | (~asked_reg & ((far_outstanding == 5'd0) ? ~far_first_room : ~far_more_room)));
 
   // Endpoint 0 is never halted, because a control transfer restarts it with
   // every SETUP. At the device side the halt also drops the requests and asks
@@ -211,7 +219,9 @@ module proxy_context #(
       entry1_reg     <= 12'd0;
     end else if (zero_here) begin
       // A standard request's mark empties the queue, and the engine frees its
-      // slots in the same cycle.
+      // slots in the same cycle. The far unit frees the endpoint's packets
+      // too, so none of them is outstanding any more.
+      far_sequence_reg <= expected;
       nrdy_reg       <= 1'b0;
       request_reg    <= request_next;
       prefetched_reg <= 1'b0;

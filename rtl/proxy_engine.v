@@ -154,6 +154,7 @@ module proxy_engine #(
   wire [N*5-1:0]  ctx_far_sequence;
   wire [N-1:0]    ctx_far_stop;
   wire [N*5-1:0]  ctx_far_count;
+  wire [N-1:0]    ctx_far_idle;
   wire [N-1:0]    ctx_nrdy;
   wire [N-1:0]    ctx_request;
   wire [N-1:0]    ctx_prefetched;
@@ -189,7 +190,8 @@ module proxy_engine #(
   wire             ask_match;
   wire             ask_scan;
   wire [7:0]       slot_left;
-  wire             far_room;
+  wire             far_first_room;
+  wire             far_more_room;
   wire [7:0]       local_left;
   wire [9:0]       header_left;
   wire             request_ok;
@@ -710,10 +712,9 @@ module proxy_engine #(
           // The device side answers nothing, since NRDY is a device's answer, and
           // asks for the packet again once there is room. At the host side a
           // pending request of an OUT endpoint is the far device's NRDY, and the
-          // endpoint takes no far slot until its ERDY. Nor does an endpoint
-          // whose far device has not yet acknowledged 14 of its packets, or
-          // one with unacknowledged packets while far_room is low, so held
-          // endpoints leave far slots to the others on any fiber length.
+          // endpoint takes no far slot until its ERDY. Nor does one that
+          // far_stop refuses, so held endpoints, however many, leave a far slot
+          // to every context that holds none, and two to endpoint 0.
           answer         = ~device_side;
           answer_subtype = SUB_NRDY;
           new_nrdy       = ~device_side | read_nrdy;
@@ -933,35 +934,46 @@ module proxy_engine #(
   assign local_left  = local_margin - {6'd0, asks_last};
   assign header_left = header_margin - {8'd0, asks_last};
 
-  // At the host side an OUT endpoint with packets still unacknowledged by its
-  // far device may take a further far slot only while all such packets, the
-  // ERDYs' reserved room included, number at most 13. A lone stream keeps
-  // its 14 slots, one held endpoint leaves two slots and two held endpoints
-  // leave one, which a control transfer and the other endpoints take in turn.
-  // The count follows the TP ACKs rather than the far slot credit, which
-  // comes back later. The sum is a cycle old, so the DPH and the ERDY of the
-  // last cycle are added.
+  // Far slots at the host side. The OUT endpoints other than 0 share 14 of
+  // the 16, and every context that holds none keeps one of those in reserve
+  // for its first packet. A first packet therefore needs only the packets
+  // that the far devices have not acknowledged, with the ERDYs' reserved
+  // room, to number at most 13, and a further packet also the contexts that
+  // hold none. Whatever the far devices hold, every other endpoint still
+  // finds a slot and endpoint 0 finds two. The count follows the TP ACKs
+  // rather than the far slot credit, which comes back later. Both sums are a
+  // cycle old, so the DPH and the ERDY of the last cycle are added.
   reg  [6:0] far_unacked;
+  reg  [4:0] far_idle_count;
   reg  [6:0] far_total;
+  reg  [6:0] far_reserved;
   reg        far_taken_last;
+  wire [6:0] far_recent;
 
   always @(*) begin
-    far_unacked = 7'd0;
-    for (i = 0; i < N; i = i + 1)
-      far_unacked = far_unacked + {2'd0, ctx_far_count[i*5 +: 5]};
+    far_unacked    = 7'd0;
+    far_idle_count = 5'd0;
+    for (i = 0; i < N; i = i + 1) begin
+      far_unacked    = far_unacked + {2'd0, ctx_far_count[i*5 +: 5]};
+      far_idle_count = far_idle_count + {4'd0, ctx_far_idle[i]};
+    end
   end
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       far_total      <= 7'd0;
+      far_reserved   <= 7'd0;
       far_taken_last <= 1'b0;
     end else begin
       far_total      <= far_unacked + {2'd0, asked_count};
+      far_reserved   <= far_unacked + {2'd0, asked_count} + {2'd0, far_idle_count};
       far_taken_last <= payload_start & ~device_side & ~lookup_direction & (lookup_endpoint != 4'd0);
     end
   end
 
-  assign far_room = (far_total + {6'd0, far_taken_last} + {5'd0, asks_last}) < 7'd14;
+  assign far_recent     = {6'd0, far_taken_last} + {5'd0, asks_last};
+  assign far_first_room = (far_total + far_recent) < 7'd14;
+  assign far_more_room  = (far_reserved + far_recent) < 7'd14;
 
   // a packet can be asked for, and can be asked for beyond two kept slots
   assign request_ok = ~slot_left[7] & (slot_left != 8'd0) & ~local_left[7] & (local_left != 8'd0)
@@ -1205,7 +1217,8 @@ module proxy_engine #(
         .new_count        (new_count),
         .new_entry0       (new_entry0),
         .new_entry1       (new_entry1),
-        .far_room         (far_room),
+        .far_first_room   (far_first_room),
+        .far_more_room    (far_more_room),
         .valid            (ctx_valid[index]),
         .address          (ctx_address[index*7 +: 7]),
         .endpoint         (ctx_endpoint[index*4 +: 4]),
@@ -1215,6 +1228,7 @@ module proxy_engine #(
         .far_sequence     (ctx_far_sequence[index*5 +: 5]),
         .far_stop         (ctx_far_stop[index]),
         .far_count        (ctx_far_count[index*5 +: 5]),
+        .far_idle         (ctx_far_idle[index]),
         .nrdy             (ctx_nrdy[index]),
         .request          (ctx_request[index]),
         .prefetched       (ctx_prefetched[index]),
