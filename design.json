@@ -23,6 +23,7 @@
   "rtl/sram_header_queue.v",
   "rtl/packet_buffer_headers.v",
   "rtl/packet_buffer.v",
+  "rtl/descriptor_map.v",
   "rtl/proxy_context.v",
   "rtl/proxy_engine.v",
   "rtl/ahb_counter.v",

@@ -49,6 +49,7 @@ module proxy_engine #(
   input          f2u_rd_start,
   input  [3:0]   f2u_rd_slot,
   input          f2u_rd_valid,
+  input          f2u_rd_ready,
   input  [63:0]  f2u_rd_data,
 
   // long-link resets: a flagged LINK_START taken, a START_ACK with HALTED
@@ -1896,12 +1897,13 @@ module proxy_engine #(
   // standard requests that reset sequence numbers
 
   // ClearFeature(ENDPOINT_HALT) resets the endpoint that wIndex names, and
-  // SetConfiguration every endpoint of the device. SetInterface resets only
-  // the endpoints of one interface, which the proxy can't tell apart, so it
-  // marks every endpoint of the device loosely (see loose_restart). The request is
-  // read from the SETUP's data on its way through, from the host at the host
-  // side and toward the device at the device side. As in USB 3 it takes effect
-  // when the status stage ends, at the device's TP ACK to the STATUS.
+  // SetConfiguration every endpoint of the device. SetInterface resets the
+  // endpoints of one interface, which the descriptor map names. Without a
+  // map of the selected configuration it marks every endpoint of the device
+  // loosely (see loose_restart). The request is read from the SETUP's data
+  // on its way through, from the host at the host side and toward the device
+  // at the device side. As in USB 3 it takes effect when the status stage
+  // ends, at the device's TP ACK to the STATUS.
   reg        payload_setup;
   reg        setup_read_wait;
   reg        setup_read_first;
@@ -1914,19 +1916,25 @@ module proxy_engine #(
   reg  [6:0] reset_address;
   reg  [3:0] reset_endpoint;
   reg        reset_direction;
+  reg  [7:0] reset_index;
+  reg  [7:0] reset_value;
 
   wire        setup_word_valid;
   wire [63:0] setup_word;
   wire        clear_halt_request;
   wire        device_request;
   wire        interface_request;
+  wire        configuration_request;
+  wire        descriptor_request;
 
   assign setup_word_valid   = device_side ? (f2u_rd_valid & setup_read_first)
                                           : (pl_valid & pl_first & payload_active & payload_setup);
   assign setup_word         = device_side ? f2u_rd_data : pl_data;
   assign clear_halt_request = (setup_word[7:0] == 8'h02) & (setup_word[15:8] == 8'h01) & (setup_word[31:16] == 16'd0);
   assign interface_request  = (setup_word[7:0] == 8'h01) & (setup_word[15:8] == 8'h0B);
-  assign device_request     = interface_request | ((setup_word[7:0] == 8'h00) & (setup_word[15:8] == 8'h09));
+  assign configuration_request = (setup_word[7:0] == 8'h00) & (setup_word[15:8] == 8'h09);
+  assign device_request     = interface_request | configuration_request;
+  assign descriptor_request = (setup_word[7:0] == 8'h80) & (setup_word[15:8] == 8'h06) & (setup_word[31:24] == 8'h02);
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -1942,6 +1950,8 @@ module proxy_engine #(
       reset_address      <= 7'd0;
       reset_endpoint     <= 4'd0;
       reset_direction    <= 1'b0;
+      reset_index        <= 8'd0;
+      reset_value        <= 8'd0;
       reset_apply        <= 1'b0;
     end else begin
       if (payload_start)
@@ -1969,6 +1979,8 @@ module proxy_engine #(
         reset_address   <= device_side ? setup_read_address : payload_address;
         reset_endpoint  <= setup_word[35:32];
         reset_direction <= setup_word[39];
+        reset_index     <= setup_word[39:32];
+        reset_value     <= setup_word[23:16];
       end else if (commit & payload_setup) begin
         reset_armed <= commit_good & reset_seen;
       end else if (reset_apply) begin
@@ -1990,10 +2002,136 @@ module proxy_engine #(
                     & (reset_all | ((ctx_endpoint[index*4 +: 4] == reset_endpoint)
                                     & (ctx_direction[index] == reset_direction)));
 
-      assign ctx_zero[index]       = marked & ~reset_loose;
-      assign ctx_loose_mark[index] = marked & reset_loose;
+      assign ctx_zero[index]       = marked & (~reset_loose | (map_usable & map_member[{ctx_direction[index], ctx_endpoint[index*4 +: 4]}]));
+      assign ctx_loose_mark[index] = marked & reset_loose & ~map_usable;
     end
   endgenerate
+
+  // ---------------------------------------------------------------------
+  // descriptor map
+
+  // The configuration descriptor comes from the device in the data stage
+  // of a GET_DESCRIPTOR, at the device side as the device's payload and at
+  // the host side as it is read toward the host. At the host side a packet
+  // is read again when the host asks with Retry, so only the next SeqNum of
+  // the data stage is parsed. A bad payload, or a read cut by a link
+  // restart, leaves the map unknown until the host reads it again.
+  reg         descriptor_seen;
+  reg         map_reading;
+  reg  [6:0]  map_address;
+  reg  [4:0]  map_sequence;
+  reg         map_payload;
+  reg         map_read_wait;
+  reg         map_read_active;
+  reg  [3:0]  map_read_slot;
+  reg  [10:0] map_bytes_left;
+  reg         selected_valid;
+  reg  [6:0]  selected_address;
+  reg  [7:0]  selected_value;
+
+  wire        map_start;
+  wire        map_word_valid;
+  wire [63:0] map_word;
+  wire [3:0]  map_word_bytes;
+  wire        map_fault;
+  wire        map_known;
+  wire [7:0]  map_value;
+  wire [31:0] map_member;
+  wire        map_usable;
+  wire        map_host_word;
+  wire        map_host_take;
+  wire        map_configured;
+
+  assign map_start      = setup_word_valid & descriptor_request & device_side
+                        | (commit & payload_setup & commit_good & descriptor_seen & ~device_side);
+  assign map_host_take  = ~device_side & tx_take & tx_from_answers & out_dph & ~out_zero & map_reading
+                        & (out_address == map_address) & (out_endpoint == 4'd0) & (out_sequence == map_sequence);
+  assign map_host_word  = ~device_side & map_read_active & f2u_rd_valid & f2u_rd_ready;
+  assign map_word_valid = device_side ? (pl_valid & payload_active & map_payload) : map_host_word;
+  assign map_word       = device_side ? pl_data : f2u_rd_data;
+  assign map_word_bytes = (map_bytes_left >= 11'd8) ? 4'd8 : map_bytes_left[3:0];
+  assign map_fault      = device_side ? (commit & map_payload & ~commit_good)
+                                      : (map_read_active & f2u_rd_start);
+  assign map_configured = selected_valid & (selected_address == reset_address) & (selected_value == map_value);
+  assign map_usable     = map_known & (map_address == reset_address) & map_configured;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      descriptor_seen  <= 1'b0;
+      map_reading      <= 1'b0;
+      map_address      <= 7'd0;
+      map_sequence     <= 5'd0;
+      map_payload      <= 1'b0;
+      map_read_wait    <= 1'b0;
+      map_read_active  <= 1'b0;
+      map_read_slot    <= 4'd0;
+      map_bytes_left   <= 11'd0;
+      selected_valid   <= 1'b0;
+      selected_address <= 7'd0;
+      selected_value   <= 8'd0;
+    end else begin
+      if (setup_word_valid)
+        descriptor_seen <= descriptor_request;
+
+      // Any other SETUP to the device ends the read.
+      if (map_start) begin
+        map_reading  <= 1'b1;
+        map_address  <= device_side ? setup_read_address : payload_address;
+        map_sequence <= 5'd0;
+      end else if (setup_word_valid & (device_side ? (setup_read_address == map_address)
+                                                   : (payload_address == map_address))) begin
+        map_reading <= 1'b0;
+      end
+
+      // device side, the device's payload on endpoint 0
+      if (payload_start) begin
+        map_payload <= device_side & map_reading & (lookup_address == map_address) & (lookup_endpoint == 4'd0);
+      end
+
+      // host side, the read toward the host of the next packet of the data stage
+      if (map_host_take) begin
+        map_read_wait <= 1'b1;
+        map_read_slot <= out_slot;
+      end else if (f2u_rd_start) begin
+        map_read_wait <= 1'b0;
+      end
+      if (f2u_rd_start)
+        map_read_active <= map_read_wait & (f2u_rd_slot == map_read_slot);
+      else if (map_host_word & (map_bytes_left <= 11'd8))
+        map_read_active <= 1'b0;
+      if (map_host_word & (map_bytes_left <= 11'd8))
+        map_sequence <= map_sequence + 5'd1;
+
+      // bytes left in the packet whose words the map takes
+      if (device_side & payload_start)
+        map_bytes_left <= hdr_data[58:48];
+      else if (map_host_take)
+        map_bytes_left <= out_length;
+      else if (map_word_valid)
+        map_bytes_left <= map_bytes_left - 11'd8;
+
+      // the configuration that SetConfiguration selected
+      if (reset_apply & ~hdr_valid & ~f2u_go & reset_all & ~reset_loose) begin
+        selected_valid   <= 1'b1;
+        selected_address <= reset_address;
+        selected_value   <= reset_value;
+      end
+    end
+  end
+
+  descriptor_map u_map (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .start            (map_start),
+    .word_valid       (map_word_valid),
+    .word             (map_word),
+    .word_bytes       (map_word_bytes),
+    .fault            (map_fault),
+    .known            (map_known),
+    .config_value     (map_value),
+    .select_interface (reset_index),
+    .member           (map_member)
+  );
 
   // ---------------------------------------------------------------------
   // counter events

@@ -402,6 +402,7 @@ module prx #(
         .f2u_rd_start       (f2u_rd_start),
         .f2u_rd_slot        (f2u_rd_slot),
         .f2u_rd_valid       (f2u_rd_valid),
+        .f2u_rd_ready       (f2u_rd_ready),
         .f2u_rd_data        (f2u_rd_data),
         .far_reset          (far_link_reset),
         .far_halted         (far_start_halted),
