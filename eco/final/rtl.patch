@@ -2,7 +2,7 @@ RTL of the final revision (ITP regeneration), for patch -p1 from the repository 
 Generated from the revision's sources with: git diff BASE FINAL -- rtl design.json
 
 diff --git a/design.json b/design.json
-index b56eb06..3693eec 100644
+index 6221534..c57a580 100644
 --- a/design.json
 +++ b/design.json
 @@ -14,6 +14,7 @@
@@ -13,8 +13,8 @@ index b56eb06..3693eec 100644
    "rtl/usb_tx.v",
    "rtl/fib_rx_lane.v",
    "rtl/fib_rx.v",
-@@ -25,6 +26,7 @@
-   "rtl/packet_buffer.v",
+@@ -26,6 +27,7 @@
+   "rtl/descriptor_map.v",
    "rtl/proxy_context.v",
    "rtl/proxy_engine.v",
 +  "rtl/itp_source.v",
@@ -351,7 +351,7 @@ index 0000000..2770c4f
 +
 +endmodule
 diff --git a/rtl/prx.v b/rtl/prx.v
-index f94059c..c0c0a11 100644
+index 48f8979..d362def 100644
 --- a/rtl/prx.v
 +++ b/rtl/prx.v
 @@ -89,6 +89,21 @@ module prx #(
@@ -426,7 +426,7 @@ index f94059c..c0c0a11 100644
          .hdr_data           (usb_hdr_data),
          .pl_end             (usb_pl_end),
          .pl_good            (usb_pl_good),
-@@ -420,13 +467,13 @@ module prx #(
+@@ -421,13 +468,13 @@ module prx #(
          .fwd_ready          (fwd_ready),
          .far_slot_credit    (far_slot_credit),
          .far_hdr_credit     (far_hdr_credit),
@@ -447,7 +447,7 @@ index f94059c..c0c0a11 100644
          .hdr_space_ok       (proxy_hdr_space_ok),
          .cnt_nrdy_sent      (cnt_nrdy_sent),
          .cnt_erdy_sent      (cnt_erdy_sent),
-@@ -527,6 +574,8 @@ module prx #(
+@@ -528,6 +575,8 @@ module prx #(
          .frx_slot             (frx_slot),
          .frx_length           (frx_length),
          .frx_ready            (frx_ready),
