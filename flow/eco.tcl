@@ -406,6 +406,30 @@ proc route_changes {before} {
 route_changes $before
 extract_routed eco
 
+# Loads on the ECO's own routing. A cell that the ECO adds is legalized where the placement
+# has room, which can be far from where the repair put it, and its wire then runs longer than
+# the global route said (a buf_1 on a scan hop drove 368 fF of its 300 fF on the first base of
+# release 1.6). Slew and load limits are repaired again on the extraction, ahead of the SRAM
+# clock rounds, since the rerouting moved a bank's lead out of its window (second base of
+# release 1.6). A pin still over its limit at the end fails the stage.
+proc load_violations {} {
+    expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}
+}
+set eco_load_rounds 2
+for {set load_round 1} {$load_round <= $eco_load_rounds} {incr load_round} {
+    set over [load_violations]
+    puts "eco loads: round $load_round, $over pins over their slew or load limit"
+    if {!$over} {
+        break
+    }
+    remove_fillers
+    set before [cell_state]
+    global_route -start_incremental
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+    route_changes $before
+    extract_routed eco
+}
+
 # SRAM clocks again on the ECO's own routing, until every lead lies inside the window. The
 # first round also takes the clocks that keep less than the margin. Later rounds take only
 # those outside the plan's window, each with its routed misses banned, since re-hanging a
@@ -426,6 +450,17 @@ for {set round 1} {$round <= $eco_balance_rounds} {incr round} {
     route_changes $before
     extract_routed eco
 }
+
+# loads after the SRAM clock rounds
+set over [load_violations]
+if {$over} {
+    report_check_types -max_slew -max_capacitance -violators
+    file delete -force $build_dir/eco.odb
+    write_db $build_dir/eco_failed.odb
+    puts "eco loads: FAIL, $over pins over their slew or load limit after $eco_load_rounds rounds"
+    exit 1
+}
+puts "eco loads: none over their slew or load limit"
 
 # The last round's choices are judged once more on its own routing and extraction, lead and
 # slew alike. A clock outside the plan's 0 to 0.2 ns window less eco_lead_guard at each end, a
