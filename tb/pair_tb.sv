@@ -980,6 +980,315 @@ module prx_pair_tb;
       set_interface(list[k]);
   endtask
 
+  // SetInterface on a device with two interfaces, through both units. The host reads the
+  // configuration descriptor and sets configuration 1 first. Bulk IN endpoint X (0x8F) belongs
+  // to interface 0 and bulk OUT endpoint V (0x0C) to interface 1, whose alternate setting 1 adds
+  // bulk IN endpoint 0x83. Selecting alternate setting 1 of interface 1 restarts V alone.
+  typedef logic [7:0] bytes_t[$];
+  localparam logic [15:0] DESCRIPTOR_INDEX = 16'hFFE0;  // payload index of the descriptor's packet
+  localparam int DESCRIPTOR_LENGTH = 88;
+  localparam int INTERFACE_PACKETS = 48;
+  localparam int INTERFACE_SERVE = 20000;   // pcs cycles for the packets after the request, plus eight fiber delays
+  localparam logic [63:0] SET_CONFIGURATION = 64'h0000_0000_0001_0900;  // SetConfiguration(1)
+
+  function automatic bytes_t interface_descriptor();
+    return '{8'h09, 8'h02, 8'h58, 8'h00, 8'h02, 8'h01, 8'h00, 8'h80, 8'h32,  // configuration, 88 bytes
+             8'h09, 8'h04, 8'h00, 8'h00, 8'h01, 8'hFF, 8'h00, 8'h00, 8'h00,  // interface 0, setting 0
+             8'h07, 8'h05, 8'h8F, 8'h02, 8'h00, 8'h04, 8'h00,                // bulk IN 0x8F, 1,024 bytes
+             8'h06, 8'h30, 8'h0F, 8'h00, 8'h00, 8'h00,                       // companion, bursts of 16
+             8'h09, 8'h04, 8'h01, 8'h00, 8'h01, 8'hFF, 8'h00, 8'h00, 8'h00,  // interface 1, setting 0
+             8'h07, 8'h05, 8'h0C, 8'h02, 8'h00, 8'h04, 8'h00,                // bulk OUT 0x0C
+             8'h06, 8'h30, 8'h0F, 8'h00, 8'h00, 8'h00,
+             8'h09, 8'h04, 8'h01, 8'h01, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,  // interface 1, setting 1
+             8'h07, 8'h05, 8'h0C, 8'h02, 8'h00, 8'h04, 8'h00,                // bulk OUT 0x0C
+             8'h06, 8'h30, 8'h0F, 8'h00, 8'h00, 8'h00,
+             8'h07, 8'h05, 8'h83, 8'h02, 8'h00, 8'h04, 8'h00,                // bulk IN 0x83
+             8'h06, 8'h30, 8'h0F, 8'h00, 8'h00, 8'h00};
+  endfunction
+
+  // GET_DESCRIPTOR(CONFIGURATION) for wLength bytes
+  function automatic logic [63:0] get_configuration(logic [15:0] length);
+    return {length, 16'h0000, 16'h0200, 8'h06, 8'h80};
+  endfunction
+
+  // DW0_DW1 of a header
+  function automatic string dw_text(logic [95:0] h);
+    return $sformatf("%h_%h", h[31:0], h[63:32]);
+  endfunction
+
+  // a control transfer without data stage, to the device's answer to its STATUS at the host
+  task automatic control_request(logic [6:0] dev, logic [63:0] request, string what);
+    int step;
+    int n;
+    start_control(dev, request);
+    step = 0;
+    n = 0;
+    while (step != 3 && n < 20000 + 4 * fiber_words) begin
+      step = control_step(step);
+      pcs_cycles(1);
+      n++;
+    end
+    if (step != 3)
+      fail($sformatf("%s: the control transfer of %h stopped at step %0d", what, request, step));
+  endtask
+
+  // A control read of the descriptor: the SETUP, the data stage, which the host checks byte by
+  // byte and ends with its TP ACK with NumP 0, and the STATUS
+  task automatic read_descriptor(logic [6:0] dev, int length, string what);
+    int reader;
+    int reads;
+    int reply;
+    int n;
+    reply = length < DESCRIPTOR_LENGTH ? length : DESCRIPTOR_LENGTH;
+    reads = usb_device.descriptor_reads;
+    start_control(dev, get_configuration(16'(length)));
+    n = 0;
+    while (!(usb_host.ep_acked[control_host_ep] == 1 && usb_device.descriptor_reads > reads) && n < 20000 + 4 * fiber_words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    if (usb_device.descriptor_reads == reads) begin
+      fail($sformatf("%s: GET_DESCRIPTOR for %0d bytes never reached the device", what, length));
+      return;
+    end
+
+    // the SETUP's entry becomes the read's, with Dir 0 in its headers
+    usb_host.ep_wire_dir[control_host_ep] = 1'b1;
+    reader = usb_host.ep_add(dev, 4'd0, 1'b1, 1, reply, 1);
+    usb_host.ep_wire_dir[reader] = 1'b0;
+    usb_host.ep_payload_base[reader] = DESCRIPTOR_INDEX;
+    n = 0;
+    while (!usb_host.ep_done(reader) && n < 20000 + 4 * fiber_words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    if (!usb_host.ep_done(reader)) begin
+      fail($sformatf("%s: the host never got the %0d descriptor bytes", what, reply));
+      return;
+    end
+
+    usb_device.expect_hdr_q.push_back(control_status);
+    usb_host.send_header(control_status);
+    n = 0;
+    while (usb_device.expect_hdr_q.size() != 0 && n < 20000 + 4 * fiber_words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    usb_host.expect_hdr_q.push_back(control_answer);
+    usb_device.send_header(control_answer);
+    n = 0;
+    while (usb_host.expect_hdr_q.size() != 0 && n < 20000 + 4 * fiber_words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    if (usb_device.expect_hdr_q.size() != 0 || usb_host.expect_hdr_q.size() != 0)
+      fail($sformatf("%s: the status stage of GET_DESCRIPTOR did not end", what));
+  endtask
+
+  // enumeration: the descriptor in one read, or 9 bytes and then all of it, and SetConfiguration
+  task automatic enumerate(logic [6:0] dev, bit split, string what);
+    usb_host.descriptor_bytes = interface_descriptor();
+    usb_host.descriptor_key = {stream_of(dev, 4'd0, 1'b0), DESCRIPTOR_INDEX};
+    usb_device.descriptor_bytes = interface_descriptor();
+    usb_device.descriptor_key = {stream_of(dev, 4'd0, 1'b0), DESCRIPTOR_INDEX};
+    if (split)
+      read_descriptor(dev, 9, what);
+    read_descriptor(dev, split ? DESCRIPTOR_LENGTH : 255, what);
+    control_request(dev, SET_CONFIGURATION, what);
+  endtask
+
+  // X at the wrap of its numbering. The host reads packets 0 to 31, and the device answers the
+  // device side's ask ahead for packet 0 with NRDY. The STATUS of SetInterface reaches the
+  // device, and the host then takes packet 31 and asks for packet 0 as the device answers the
+  // STATUS and sends its ERDY. The device side has then asked for packet 0 and acknowledged it
+  // when the host's forwarded request arrives. That request must not ask the device again, and
+  // the host must get every packet of X once and in order.
+  task automatic interface_in_pair(int words);
+    logic [6:0] dev;
+    int host_x;
+    int device_x;
+    int step;
+    int n;
+    string what;
+    dev = 7'd63;
+    what = $sformatf("interface_in_pair: %0d words", words);
+    watchdog_ns = $realtime + 3000000.0 + 400.0 * real'(words);
+    bring_up(words, replay_timeout_for(words));
+    enumerate(dev, 1, what);
+
+    // packets 0 to 31, then NRDY
+    device_x = usb_device.ep_add(dev, 4'd15, 1'b1, INTERFACE_PACKETS + 16, 512, 1);
+    usb_device.ep_vary[device_x] = 1;
+    usb_device.ep_strict_asks[device_x] = 1;
+    host_x = usb_host.ep_add(dev, 4'd15, 1'b1, INTERFACE_PACKETS, 512, 1);
+    usb_host.ep_vary[host_x] = 1;
+    usb_host.ep_request_hold[host_x] = 32;
+    n = 0;
+    while (usb_device.ep_next[device_x] < 32 && n < 100000 + 40 * words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    usb_device.ep_busy[device_x] = 1;
+    n = 0;
+    while (!(usb_host.ep_next[host_x] == 32 && usb_device.ep_nrdy_given[device_x] > 0) && n < 20000 + 4 * words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    if (usb_host.ep_next[host_x] != 32 || usb_device.ep_nrdy_given[device_x] == 0) begin
+      fail($sformatf("%s: the host read %0d of X's packets 0 to 31, and the device answered %0d asks with NRDY",
+                     what, usb_host.ep_next[host_x], usb_device.ep_nrdy_given[device_x]));
+      report_state();
+      return;
+    end
+
+    // SetInterface up to its STATUS at the device
+    start_control(dev, SET_INTERFACE);
+    step = 0;
+    n = 0;
+    while (step == 0 && n < 20000 + 4 * words) begin
+      step = control_step(step);
+      pcs_cycles(1);
+      n++;
+    end
+    while (usb_device.expect_hdr_q.size() != 0 && n < 20000 + 4 * words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    if (step != 1 || usb_device.expect_hdr_q.size() != 0)
+      fail($sformatf("%s: the STATUS of SetInterface did not reach the device", what));
+
+    // the host's request for packet 0, the device's answer to the STATUS and its ERDY
+    usb_host.ep_request_hold[host_x] = -1;
+    usb_device.ep_busy[device_x] = 0;
+    step = control_step(step);
+    n = 0;
+    while (!(step == 3 && usb_host.ep_done(host_x)) && n < INTERFACE_SERVE + 8 * words) begin
+      step = control_step(step);
+      pcs_cycles(1);
+      n++;
+    end
+    $display("%s: the host read %0d of X's %0d packets, %0d twice, in %0d cycles after the device's ERDY; the device was asked %0d times again for a packet that it had had acknowledged",
+             what, usb_host.ep_next[host_x], INTERFACE_PACKETS, usb_host.ep_duplicates[host_x], n,
+             usb_device.ep_back_asks[device_x]);
+    if (usb_device.ep_back_asks[device_x] > 0)
+      fail($sformatf("%s: the device side asked the device again for X's packet 0 with %s (SeqNum %0d, NumP %0d, Retry %0d) after acknowledging packet 0",
+                     what, dw_text(usb_device.back_ask_log[0]), hdr_seq(usb_device.back_ask_log[0]),
+                     hdr_nump(usb_device.back_ask_log[0]), hdr_retry(usb_device.back_ask_log[0])));
+    if (step != 3)
+      fail($sformatf("%s: the SetInterface transfer stopped at step %0d", what, step));
+    if (!usb_host.ep_done(host_x) || usb_host.ep_duplicates[host_x] != 0) begin
+      fail($sformatf("%s: after SetInterface the host read %0d of X's %0d packets in %0d cycles, %0d of them twice",
+                     what, usb_host.ep_next[host_x], INTERFACE_PACKETS, INTERFACE_SERVE + 8 * words,
+                     usb_host.ep_duplicates[host_x]));
+      report_state();
+      return;
+    end
+    wait_quiet(what);
+    check_clean_links(what);
+  endtask
+
+  // V has moved packets 0 to 29, and the device answers packet 30 with NRDY, so that packets 30
+  // and 31, both acknowledged to the host, wait at the device side when SetInterface restarts
+  // V. The device sends no ERDY, or the ERDY that it owed, and the host goes on with new packets
+  // 0 to 2. They must reach the device in order, and packets 30 and 31 must never reach it.
+  task automatic interface_out_pair(int words, bit erdy);
+    logic [6:0] dev;
+    int host_v;
+    int device_v;
+    int log_start;
+    int first;
+    int n;
+    string what;
+    dev = 7'(64 + erdy);
+    what = $sformatf("interface_out_pair: %0d words, no ERDY", words);
+    if (erdy)
+      what = $sformatf("interface_out_pair: %0d words, ERDY after the request", words);
+    watchdog_ns = $realtime + 2000000.0 + 200.0 * real'(words);
+    bring_up(words, replay_timeout_for(words) > SET_INTERFACE_TIMEOUT ? replay_timeout_for(words)
+                                                                       : SET_INTERFACE_TIMEOUT);
+    enumerate(dev, 0, what);
+
+    // packets 0 to 29, then 30 and 31 held by the device
+    device_v = usb_device.ep_add(dev, 4'd12, 1'b0, 32, 512, 1);
+    usb_device.ep_vary[device_v] = 1;
+    host_v = usb_host.ep_add(dev, 4'd12, 1'b0, 30, 512, 1);
+    usb_host.ep_vary[host_v] = 1;
+    n = 0;
+    while (!(usb_host.ep_acked[host_v] == 30 && usb_device.ep_delivered[device_v] == 30) && n < 40000 + 4 * words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    pcs_cycles(2 * words + 500);
+    usb_device.ep_busy[device_v] = 1;
+    usb_host.ep_total[host_v] = 32;
+    n = 0;
+    while (!(usb_host.ep_acked[host_v] == 32 && usb_device.ep_nrdy_given[device_v] > 0) && n < 20000 + 4 * words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    if (usb_host.ep_acked[host_v] != 32 || usb_device.ep_nrdy_given[device_v] == 0) begin
+      fail($sformatf("%s: the host had %0d of V's packets 0 to 31 acknowledged, the device took %0d and answered %0d NRDY",
+                     what, usb_host.ep_acked[host_v], usb_device.ep_delivered[device_v],
+                     usb_device.ep_nrdy_given[device_v]));
+      report_state();
+      return;
+    end
+    pcs_cycles(2 * words + 500);
+
+    // SetInterface, then V from SeqNum 0 at both ends
+    control_request(dev, SET_INTERFACE, what);
+    log_start = usb_device.dph_log.size();
+    usb_device.restart_ep(device_v);
+    usb_device.ep_total[device_v] = 3;
+    usb_device.ep_owes_erdy[device_v] = erdy;
+    usb_device.ep_busy[device_v] = 0;
+    usb_host.restart_ep(host_v);
+    usb_host.ep_total[host_v] = 3;
+    n = 0;
+    while (!(usb_device.ep_delivered[device_v] == 3 && usb_host.ep_acked[host_v] == 3) && n < INTERFACE_SERVE + 8 * words) begin
+      pcs_cycles(1);
+      n++;
+    end
+    first = -1;
+    for (int i = log_start; i < usb_device.dph_log.size(); i++)
+      if (hdr_stream(usb_device.dph_log[i]) == stream_of(dev, 4'd12, 1'b0)) begin
+        first = i;
+        break;
+      end
+    $display("%s: the device took %0d of V's 3 new packets in %0d cycles, SeqNums%s, the first DPH of V after the request %s; the host saw %0d acknowledged, %0d NRDY and %0d ERDY",
+             what, usb_device.ep_delivered[device_v], n, device_sequence(stream_of(dev, 4'd12, 1'b0)),
+             first < 0 ? "none" : hdr_text(usb_device.dph_log[first]), usb_host.ep_acked[host_v],
+             usb_host.ep_nrdy[host_v], usb_host.ep_erdy[host_v]);
+    if (first >= 0 && hdr_seq(usb_device.dph_log[first]) != 5'd0)
+      fail($sformatf("%s: the device got %s (V's old packet %0d) where the new packet 0 was due", what,
+                     dw_text(usb_device.dph_log[first]), hdr_seq(usb_device.dph_log[first])));
+    if (usb_device.ep_delivered[device_v] != 3 || usb_host.ep_acked[host_v] != 3) begin
+      fail($sformatf("%s: after SetInterface the device took %0d of V's 3 new packets in %0d cycles, the host had %0d acknowledged with %0d NRDY and %0d ERDY",
+                     what, usb_device.ep_delivered[device_v], INTERFACE_SERVE + 8 * words, usb_host.ep_acked[host_v],
+                     usb_host.ep_nrdy[host_v], usb_host.ep_erdy[host_v]));
+      report_state();
+      return;
+    end
+    wait_quiet(what);
+    check_clean_links(what);
+  endtask
+
+  task automatic run_interface_in();
+    int list[$];
+    list = fibers('{600, 1263, 1500});
+    foreach (list[k])
+      interface_in_pair(list[k]);
+  endtask
+
+  task automatic run_interface_out();
+    int list[$];
+    list = fibers('{40, 340});
+    foreach (list[k]) begin
+      interface_out_pair(list[k], 0);
+      interface_out_pair(list[k], 1);
+    end
+  endtask
+
   task automatic finish_run();
     if (finished)
       return;
@@ -1005,6 +1314,8 @@ module prx_pair_tb;
       "in_rate_pair":  run_rates(1);
       "two_held_pair": run_two_held();
       "set_interface_pair": run_set_interface();
+      "interface_in_pair": run_interface_in();
+      "interface_out_pair": run_interface_out();
       default:         fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
