@@ -8,7 +8,7 @@ PAIR_OPT ?= -O1
 
 # Each run goes once for every fiber length of its own, or of PAIR_FIBERS when that is set, one
 # process each, at most PAIR_JOBS at once.
-PAIR_RUNS ?= out_rate_pair in_rate_pair two_held_pair set_interface_pair
+PAIR_RUNS ?= out_rate_pair in_rate_pair two_held_pair set_interface_pair interface_in_pair interface_out_pair
 PAIR_FIBERS ?=
 PAIR_FIBERS_out_rate_pair := 8 500 1250 1750 1875 2000
 PAIR_FIBERS_in_rate_pair := 8 500 1250 1750 1875 2000

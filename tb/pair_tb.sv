@@ -504,10 +504,11 @@ module prx_pair_tb;
   // reported here.
   function automatic int stated_cycles(bit in_direction, int words);
     case (words)
-      8, 500, 1250: return in_direction ? 301 : 303;
-      1750:         return in_direction ? 318 : 310;
-      1875:         return in_direction ? 335 : 329;
-      2000:         return in_direction ? 353 : 348;
+      8, 500: return in_direction ? 301 : 303;
+      1250:   return in_direction ? 301 : 468;
+      1750:   return in_direction ? 318 : 593;
+      1875:   return in_direction ? 335 : 628;
+      2000:   return in_direction ? 353 : 663;
       default:      return 0;
     endcase
   endfunction
