@@ -8,11 +8,12 @@ PAIR_OPT ?= -O1
 
 # Each run goes once for every fiber length of its own, or of PAIR_FIBERS when that is set, one
 # process each, at most PAIR_JOBS at once.
-PAIR_RUNS ?= out_rate_pair in_rate_pair two_held_pair set_interface_pair
+PAIR_RUNS ?= out_rate_pair in_rate_pair two_held_pair three_held_pair set_interface_pair
 PAIR_FIBERS ?=
 PAIR_FIBERS_out_rate_pair := 8 500 1250 1750 1875 2000
 PAIR_FIBERS_in_rate_pair := 8 500 1250 1750 1875 2000
 PAIR_FIBERS_two_held_pair := 2000 2300 2600
+PAIR_FIBERS_three_held_pair := 2000 2234
 PAIR_FIBERS_set_interface_pair := 40 340
 PAIR_JOBS ?= 4
 PAIR_ARGS ?=

@@ -878,6 +878,177 @@ module prx_pair_tb;
     end
   endtask
 
+  // The contexts of a unit, from 25 IN requests of distinct endpoints at the host side: those
+  // that find a context get NRDY, the others cross unanswered and count as misses. It is
+  // measured once a run.
+  int contexts_found = 0;
+
+  task automatic find_contexts(output int contexts);
+    int answers;
+    int n;
+    logic [31:0] misses;
+    if (contexts_found > 0) begin
+      contexts = contexts_found;
+      return;
+    end
+    watchdog_ns = $realtime + 500000.0;
+    bring_up(8, replay_timeout_for(8));
+    answers = usb_host.unexpected_headers;
+    usb_host.checks_relaxed = 1;
+    usb_device.checks_relaxed = 1;
+    for (int k = 0; k < 25; k++)
+      usb_host.send_header(make_tp(7'(30 + k / 15), 4'(1 + k % 15), 1'b1, SUB_ACK, 5'd0, 5'd1, 1'b0));
+    n = 0;
+    while ((usb_host.pending_q.size() > 0 || usb_host.rb.size() > 0) && n < 8000) begin
+      pcs_cycles(8);
+      n += 8;
+    end
+    pcs_cycles(1000);
+    usb_host.checks_relaxed = 0;
+    usb_device.checks_relaxed = 0;
+    ahb_host.read(CNT_CONTEXT_MISSES, misses);
+    contexts = 25 - int'(misses);
+    answers = usb_host.unexpected_headers - answers;
+    if (answers != contexts)
+      fail($sformatf("%0d answers for %0d requests that found a context", answers, contexts));
+    contexts_found = contexts;
+  endtask
+
+  // Three OUT endpoints held by their device at once, A (3), C (4) and D (7), each written by
+  // the host until the host side answers NRDY. Two far slots are kept for control transfers and
+  // every context that holds none keeps one for its first packet, so A, C and D together may
+  // take the device side's slots less those two and one for each context still free. Once the
+  // device's NRDYs have crossed back, the SETUP must cross within a fiber delay and a margin, the
+  // packet of endpoint B (2) within three, and the STATUS be answered within two. After the
+  // device's ERDYs all three must go on once and in order.
+  localparam int FAR_SLOTS = 16;
+  localparam int CONTROL_SLOTS = 2;
+
+  task automatic three_held(int words, int length);
+    logic [6:0] dev;
+    logic [3:0] numbers[3];
+    int host_held[3];
+    int device_held[3];
+    int taken[3];
+    int contexts;
+    int bound;
+    int total;
+    int erdys;
+    int timeout;
+    int host_b;
+    int device_b;
+    int setups;
+    int setup_crossed;
+    int other_crossed;
+    int answered;
+    int step;
+    int n;
+    string what;
+    find_contexts(contexts);
+    dev = 7'd63;
+    numbers = '{4'd3, 4'd4, 4'd7};
+    timeout = replay_timeout_for(words);
+    what = $sformatf("three_held_pair: %0d words, %0d-byte packets", words, length);
+    watchdog_ns = $realtime + 3000000.0 + 2000.0 * real'(words);
+    bring_up(words, timeout);
+
+    // A, C and D in turn, each until the host side answers NRDY
+    foreach (numbers[k]) begin
+      device_held[k] = usb_device.ep_add(dev, numbers[k], 1'b0, HELD_PACKETS, length, 1);
+      usb_device.ep_busy[device_held[k]] = 1;
+    end
+    total = 0;
+    foreach (numbers[k]) begin
+      host_held[k] = usb_host.ep_add(dev, numbers[k], 1'b0, HELD_PACKETS, length, 1);
+      n = 0;
+      while (usb_host.ep_nrdy[host_held[k]] == 0 && n < 20000 + 4 * words) begin
+        pcs_cycles(1);
+        n++;
+      end
+      taken[k] = usb_host.ep_acked[host_held[k]];
+      total += taken[k];
+      if (usb_host.ep_nrdy[host_held[k]] == 0)
+        fail($sformatf("%s: the host side took %0d packets of held endpoint %0d and answered no NRDY", what, taken[k],
+                       numbers[k]));
+    end
+    bound = FAR_SLOTS - CONTROL_SLOTS - (contexts - 3);
+
+    // SETUP and B once the device's NRDYs are back at the host side
+    pcs_cycles(3000 + 2 * words);
+    setups = usb_device.setups_received;
+    start_control(dev, SET_REMOTE_WAKEUP);
+    device_b = usb_device.ep_add(dev, 4'd2, 1'b0, 1, 100, 1);
+    host_b = usb_host.ep_add(dev, 4'd2, 1'b0, 1, 100, 1);
+    setup_crossed = -1;
+    other_crossed = -1;
+    answered = -1;
+    step = 0;
+    n = 0;
+    while ((answered < 0 || setup_crossed < 0 || other_crossed < 0) && n < 4 * (words + HELD_MARGIN)) begin
+      step = control_step(step);
+      if (setup_crossed < 0 && usb_device.setups_received > setups)
+        setup_crossed = n;
+      if (other_crossed < 0 && usb_device.ep_delivered[device_b] == 1)
+        other_crossed = n;
+      if (answered < 0 && step == 3)
+        answered = n;
+      pcs_cycles(1);
+      n++;
+    end
+    erdys = 0;
+    foreach (host_held[k])
+      erdys += usb_host.ep_erdy[host_held[k]];
+    $display("%s: A, C and D took %0d, %0d and %0d of the device side's slots before their NRDYs, %0d together, rule %0d with %0d contexts; SETUP across in %0d cycles, B in %0d, STATUS answered in %0d (-1: not within %0d)",
+             what, taken[0], taken[1], taken[2], total, bound, contexts, setup_crossed, other_crossed, answered,
+             4 * (words + HELD_MARGIN));
+    if (total > bound)
+      fail($sformatf("%s: held endpoints A, C and D took %0d, %0d and %0d slots, %0d together, more than the %0d that %0d contexts leave",
+                     what, taken[0], taken[1], taken[2], total, bound, contexts));
+    if (setup_crossed < 0 || setup_crossed > words + HELD_MARGIN)
+      fail($sformatf("%s: the SETUP did not cross in %0d cycles while A, C and D were held (in %0d, host got %0d NRDY)",
+                     what, words + HELD_MARGIN, setup_crossed, usb_host.ep_nrdy[control_host_ep]));
+    if (other_crossed < 0 || other_crossed > 3 * words + HELD_MARGIN)
+      fail($sformatf("%s: the packet of B did not cross in %0d cycles while A, C and D were held (in %0d, host got %0d NRDY)",
+                     what, 3 * words + HELD_MARGIN, other_crossed, usb_host.ep_nrdy[host_b]));
+    if (answered < 0 || answered > 2 * (words + HELD_MARGIN))
+      fail($sformatf("%s: the STATUS was not answered in %0d cycles while A, C and D were held (in %0d)", what,
+                     2 * (words + HELD_MARGIN), answered));
+    if (erdys != 0)
+      fail($sformatf("%s: the host got %0d ERDY for A, C and D while the device held them", what, erdys));
+
+    // the device's ERDYs, then A, C and D once and in order
+    foreach (device_held[k])
+      usb_device.ep_busy[device_held[k]] = 0;
+    n = 0;
+    while (!(usb_host.all_done() && usb_device.all_done() && step == 3) && n < 150000 + 60 * words) begin
+      step = control_step(step);
+      pcs_cycles(1);
+      n++;
+    end
+    if (step != 3)
+      fail($sformatf("%s: the control transfer stopped at step %0d after the device's ERDYs", what, step));
+    $display("%s: after the ERDYs the device got %0d of A, %0d of C and %0d of D of %0d each, SeqNums of A%s, of C%s, of D%s",
+             what, usb_device.ep_delivered[device_held[0]], usb_device.ep_delivered[device_held[1]],
+             usb_device.ep_delivered[device_held[2]], HELD_PACKETS, device_sequence(stream_of(dev, numbers[0], 1'b0)),
+             device_sequence(stream_of(dev, numbers[1], 1'b0)), device_sequence(stream_of(dev, numbers[2], 1'b0)));
+    if (!(usb_host.all_done() && usb_device.all_done())) begin
+      fail($sformatf("%s: A, C and D not done after the device's ERDYs", what));
+      report_state();
+      return;
+    end
+    wait_quiet(what);
+    check_clean_links(what);
+  endtask
+
+  task automatic run_three_held();
+    int list[$];
+    list = fibers('{2000, 2234});
+    foreach (list[k]) begin
+      three_held(list[k], 1024);
+      three_held(list[k], 200);
+    end
+  endtask
+
   // SetInterface to interface 1 while OUT endpoint W (5) of another interface is held by its
   // device with packets 0 to 2 at the device side (two queued, one parked). Only the endpoints
   // of interface 1 restart, so W's packets 0 to 5 must all reach the device once and in order.
@@ -1004,6 +1175,7 @@ module prx_pair_tb;
       "out_rate_pair": run_rates(0);
       "in_rate_pair":  run_rates(1);
       "two_held_pair": run_two_held();
+      "three_held_pair": run_three_held();
       "set_interface_pair": run_set_interface();
       default:         fail($sformatf("unknown run %s", test));
     endcase
