@@ -2,10 +2,10 @@ Testbench of the final revision (ITP regeneration), for patch -p1 from the repos
 Generated from the revision's sources with: git diff BASE FINAL -- tb
 
 diff --git a/tb/far_unit.sv b/tb/far_unit.sv
-index 8d90add..e80c82a 100644
+index 3bbe603..6437182 100644
 --- a/tb/far_unit.sv
 +++ b/tb/far_unit.sv
-@@ -78,6 +78,20 @@ module far_unit
+@@ -81,6 +81,20 @@ module far_unit
    int last_free_slots = -1;
    int last_free_headers = -1;
  
@@ -26,7 +26,7 @@ index 8d90add..e80c82a 100644
    function automatic void fail(string text);
      errors++;
      $display("BENCH FAIL fiber %0t ns cycle %0d: %s", $realtime, cycle, text);
-@@ -583,6 +597,18 @@ module far_unit
+@@ -639,6 +653,18 @@ module far_unit
      if (debug)
        $display("%0t far tx frame seq %0d carries %s", $realtime, seq, hdr_text(p.hdr));
      push_frame(p.has_data ? FR_DATA : FR_HDR, seq, {4'h0, tx_epoch}, body, corrupt, 1);
@@ -45,7 +45,7 @@ index 8d90add..e80c82a 100644
    endfunction
  
    function automatic void push_ack(bit nak, bit start_ack, logic [3:0] epoch, logic [7:0] ack_seq);
-@@ -756,7 +782,7 @@ module far_unit
+@@ -812,7 +838,7 @@ module far_unit
  
    function automatic void drop_link(int cycles);
      link_down_cycles = cycles;
@@ -54,7 +54,7 @@ index 8d90add..e80c82a 100644
      if (in_frame && fstart[15:8] inside {FR_HDR, FR_DATA})
        frames_cut_by_drop++;
      in_frame = 0;
-@@ -783,7 +809,7 @@ module far_unit
+@@ -839,7 +865,7 @@ module far_unit
      context_keys.delete();
      stream_halted.delete();
      restarted.delete();
@@ -63,7 +63,7 @@ index 8d90add..e80c82a 100644
      win.delete();
      win_seq.delete();
      replay_pos = -1;
-@@ -830,7 +856,7 @@ module far_unit
+@@ -889,7 +915,7 @@ module far_unit
      link_start_gap_min = 1000000;
      link_start_gap_max = 0;
      tx_state = TX_DOWN;
@@ -72,7 +72,7 @@ index 8d90add..e80c82a 100644
      win.delete();
      win_seq.delete();
      replay_pos = -1;
-@@ -907,6 +933,10 @@ module far_unit
+@@ -972,6 +998,10 @@ module far_unit
      frames_discarded_by_dut = 0;
      replay_rounds = 0;
      max_held_slots = 0;
@@ -83,7 +83,7 @@ index 8d90add..e80c82a 100644
    endfunction
  
    function automatic void far_reset();
-@@ -1555,6 +1585,14 @@ module far_unit
+@@ -1624,6 +1654,14 @@ module far_unit
          src_next[i]++;
        end
  
@@ -98,7 +98,7 @@ index 8d90add..e80c82a 100644
      // transmit
      if (wq.size() == 0 && link_up && link_down_cycles == 0)
        schedule_frame();
-@@ -1563,6 +1601,13 @@ module far_unit
+@@ -1632,6 +1670,13 @@ module far_unit
      end
      else if (wq.size() > 0) begin
        word = wq.pop_front();
@@ -113,10 +113,10 @@ index 8d90add..e80c82a 100644
          drop_tx_countdown--;
          if (drop_tx_countdown == 0)
 diff --git a/tb/prx_tb.sv b/tb/prx_tb.sv
-index 1967a38..a834a9a 100644
+index 3ec562c..83effbd 100644
 --- a/tb/prx_tb.sv
 +++ b/tb/prx_tb.sv
-@@ -292,6 +292,329 @@ module prx_tb;
+@@ -294,6 +294,329 @@ module prx_tb;
                 u_far.src_dir[i], u_far.src_next[i], u_far.src_total[i]);
    endtask
  
@@ -446,7 +446,7 @@ index 1967a38..a834a9a 100644
    // reset and bring-up
    task automatic release_core_reset();
      @(posedge core_clk);
-@@ -310,6 +633,7 @@ module prx_tb;
+@@ -312,6 +635,7 @@ module prx_tb;
      note_reset();
      core_rst_n = 1'b0;
      pcs_rst_n = 1'b0;
@@ -454,7 +454,7 @@ index 1967a38..a834a9a 100644
      pcs_cycles(8);
      #0.7;
      pcs_rst_n = 1'b1;
-@@ -318,8 +642,10 @@ module prx_tb;
+@@ -320,8 +644,10 @@ module prx_tb;
      u_far.note_dut_reset();
      u_far.dut_replay_cycles = int'(2048.0 * core_period / PCS_PERIOD);
      core_cycles(2);
@@ -466,7 +466,7 @@ index 1967a38..a834a9a 100644
      pcs_cycles(4);
      u_far.link_up = 1;
      u_usb.request_u0 = 1;
-@@ -457,6 +783,10 @@ module prx_tb;
+@@ -459,6 +785,10 @@ module prx_tb;
        fail($sformatf("LGOOD %0d pcs cycles after its header", u_usb.lgood_turnaround_max));
      $display("run %s: usb errors %0d, fiber errors %0d, ahb errors %0d, bench errors %0d", test, u_usb.errors,
               u_far.errors, u_ahb.errors, tb_errors);
@@ -477,7 +477,7 @@ index 1967a38..a834a9a 100644
      if (total_errors() == 0)
        $display("BENCH PASS");
      else
-@@ -953,9 +1283,10 @@ module prx_tb;
+@@ -955,9 +1285,10 @@ module prx_tb;
                       u_usb.lrty_received - lrty, u_usb.delayed_resends - resends));
    endtask
  
@@ -491,7 +491,7 @@ index 1967a38..a834a9a 100644
    task automatic restart_init_in_wait();
      int inits;
      int n;
-@@ -971,7 +1302,7 @@ module prx_tb;
+@@ -973,7 +1304,7 @@ module prx_tb;
        n++;
      end
      h = make_tp(7'd22, 4'(1 + restart_headers / 32), 1'b1, SUB_STATUS, 5'(restart_headers), 5'd0, 1'b0);
@@ -500,7 +500,7 @@ index 1967a38..a834a9a 100644
      restart_headers++;
      pcs_cycles(150);
      u_usb.enter_polling(60);
-@@ -1378,8 +1709,6 @@ module prx_tb;
+@@ -1380,8 +1711,6 @@ module prx_tb;
      int out_ep;
      int in_ep;
      int n;
@@ -509,7 +509,7 @@ index 1967a38..a834a9a 100644
      watchdog_ns = $realtime + 300000.0;
      bring_up(0);
      u_usb.gap_percent = 3;
-@@ -1459,27 +1788,6 @@ module prx_tb;
+@@ -1461,27 +1790,6 @@ module prx_tb;
      check_counter(CNT_USB_CRC_ERRORS, 3, "USB_CRC_ERRORS after payloads of the wrong length");
      check_counter(CNT_PAYLOAD_ABORTS, 4, "PAYLOAD_ABORTS after payloads of the wrong length");
  
@@ -537,7 +537,7 @@ index 1967a38..a834a9a 100644
      quiesce_and_check();
      check_link_counters(1, 0, 1);
      check_counters_kept(CNT_USB_HEADERS_RX);
-@@ -5600,6 +5908,380 @@ module prx_tb;
+@@ -6444,6 +6752,380 @@ module prx_tb;
      end
    endtask
  
@@ -918,7 +918,7 @@ index 1967a38..a834a9a 100644
    // Port configuration LMPs after a link initialization, at both roles. The partner sends its
    // Port Capability and, as the host, its Port Configuration once the proxy's Port Capability
    // is in.
-@@ -6081,15 +6763,20 @@ module prx_tb;
+@@ -6925,15 +7607,20 @@ module prx_tb;
    endtask
  
    // run selection
@@ -942,12 +942,13 @@ index 1967a38..a834a9a 100644
        "back_to_back": begin
          run_back_to_back();
          run_long_payload();
-@@ -6100,16 +6787,20 @@ module prx_tb;
+@@ -6944,17 +7631,21 @@ module prx_tb;
          run_reset_core();
          run_reset_loss();
          run_halt_queue();
 +        run_itp_reset_core();
          run_reset_skp();
+         run_far_reset_slots();
        end
        "reset_pcs": begin
          run_reset_pcs();
@@ -963,7 +964,7 @@ index 1967a38..a834a9a 100644
          run_port_config();
        end
        "usb_errors": begin
-@@ -6158,8 +6849,13 @@ module prx_tb;
+@@ -7007,8 +7698,13 @@ module prx_tb;
        "epoch": begin
          run_epoch();
          run_link_drop();
@@ -978,7 +979,7 @@ index 1967a38..a834a9a 100644
        "control_order": run_control_order();
        "link_drop":     run_link_drop();
        "credit_return": run_credit_return();
-@@ -6193,6 +6889,15 @@ module prx_tb;
+@@ -7051,6 +7747,15 @@ module prx_tb;
        "ack_interval":  run_ack_interval();
        "link_restart":  run_link_restart();
        "long_payload":  run_long_payload();
@@ -1018,7 +1019,7 @@ index 6d239e0..608fe7f 100644
      logic [95:0] h;
      h = '0;
 diff --git a/tb/usb_partner.sv b/tb/usb_partner.sv
-index a77b653..705e99a 100644
+index 95e46a5..8d90809 100644
 --- a/tb/usb_partner.sv
 +++ b/tb/usb_partner.sv
 @@ -22,11 +22,13 @@ module usb_partner
@@ -1087,7 +1088,7 @@ index a77b653..705e99a 100644
    bit          rx_locked = 1'b0;
    logic [15:0] rx_lfsr;
    logic [2:0]  rx_hseq = 0;
-@@ -447,6 +457,7 @@ module usb_partner
+@@ -466,6 +476,7 @@ module usb_partner
      tx_hseq = 0;
      rx_locked = 0;
      raw_q.delete();
@@ -1095,7 +1096,7 @@ index a77b653..705e99a 100644
      rx_state = RX_IDLE;
      rx_dph_pending = 0;
      rx_wait_lrty = 0;
-@@ -490,6 +501,15 @@ module usb_partner
+@@ -509,6 +520,15 @@ module usb_partner
      return link_state == LINK_U0;
    endfunction
  
@@ -1111,7 +1112,7 @@ index a77b653..705e99a 100644
    function automatic bit rx_in_payload();
      return rx_state == RX_DPP;
    endfunction
-@@ -896,6 +916,7 @@ module usb_partner
+@@ -945,6 +965,7 @@ module usb_partner
      rx_wait_lrty = 0;
      rx_locked = 0;
      raw_q.delete();
@@ -1119,7 +1120,7 @@ index a77b653..705e99a 100644
      rx_state = RX_IDLE;
      rx_dph_pending = 0;
      words_since_skp = 0;
-@@ -1064,6 +1085,10 @@ module usb_partner
+@@ -1113,6 +1134,10 @@ module usb_partner
    function automatic void take_header(logic [95:0] h, logic [15:0] crc, logic [15:0] control);
      if (debug)
        $display("%0t usb rx hdr seq %0d %s", $realtime, control[2:0], hdr_text(h));
@@ -1130,7 +1131,7 @@ index a77b653..705e99a 100644
      if (crc != header_crc16(h)) begin
        fail($sformatf("header with bad CRC-16 %h, expected %h: %s", crc, header_crc16(h), hdr_text(h)));
        return;
-@@ -1074,10 +1099,22 @@ module usb_partner
+@@ -1123,10 +1148,22 @@ module usb_partner
      end
      check_delayed(h, control);
      dl_resend[control[2:0]] = 1;
@@ -1153,7 +1154,7 @@ index a77b653..705e99a 100644
      if (control[2:0] != rx_hseq) begin
        fail($sformatf("header sequence %0d, expected %0d", control[2:0], rx_hseq));
        lc_q.push_back(LC_LBAD);
-@@ -1120,6 +1157,10 @@ module usb_partner
+@@ -1169,6 +1206,10 @@ module usb_partner
        lcrd_granted++;
      end
      rx_dph_dropped = 0;
@@ -1164,7 +1165,7 @@ index a77b653..705e99a 100644
      taken_log.push_back(h);
      taken_cycle.push_back(cycle);
      if (h[4:0] == TYPE_LMP)
-@@ -1132,6 +1173,15 @@ module usb_partner
+@@ -1181,6 +1222,15 @@ module usb_partner
        header_from_dut(h);
    endfunction
  
@@ -1180,7 +1181,7 @@ index a77b653..705e99a 100644
    function automatic logic [95:0] make_port_lmp(logic [31:0] dw0, logic [31:0] dw1);
      return {32'd0, dw1, dw0};
    endfunction
-@@ -1672,6 +1722,7 @@ module usb_partner
+@@ -1728,6 +1778,7 @@ module usb_partner
                return;
              end
              rx_count = 0;
@@ -1188,7 +1189,7 @@ index a77b653..705e99a 100644
              if (s == K_SHP) begin
                if (rx_dph_pending) begin
                  dph_without_dpp++;
-@@ -1882,12 +1933,14 @@ module usb_partner
+@@ -1938,12 +1989,14 @@ module usb_partner
      if (usb_u0 && !usb_recovery && link_state == LINK_U0) begin
        if (!rx_locked) begin
          raw_q.push_back(word);
@@ -1203,7 +1204,7 @@ index a77b653..705e99a 100644
            end
            else if (d >= 0) begin
              if (scrambler_offset >= 0 && d != scrambler_offset)
-@@ -1896,14 +1949,19 @@ module usb_partner
+@@ -1952,14 +2005,19 @@ module usb_partner
              rx_locked = 1;
              rx_lfsr = 16'hFFFF;
              rx_words_since_skp = 0;
