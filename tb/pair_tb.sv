@@ -775,6 +775,10 @@ module prx_pair_tb;
     int answered;
     int step;
     int n;
+    int known_a;
+    int known_c;
+    longint unsigned crossed_a;
+    longint unsigned crossed_c;
     string what;
     dev = 7'd61;
     timeout = replay_timeout_for(words);
@@ -787,7 +791,11 @@ module prx_pair_tb;
     device_c = usb_device.ep_add(dev, 4'd3, 1'b0, HELD_PACKETS, length, 1);
     usb_device.ep_busy[device_a] = 1;
     usb_device.ep_busy[device_c] = 1;
+    // The host side may give a held endpoint an ERDY until the device's NRDY has crossed, when a
+    // context that kept a far slot in reserve gives it up. The ERDYs are counted once the NRDY
+    // is surely back, as three_held_pair waits for it.
     host_a = usb_host.ep_add(dev, 4'd1, 1'b0, HELD_PACKETS, length, 1);
+    crossed_a = usb_host.cycle + longint'(3000 + 2 * words);
     n = 0;
     while (usb_host.ep_nrdy[host_a] == 0 && n < 20000 + 4 * words) begin
       pcs_cycles(1);
@@ -797,6 +805,7 @@ module prx_pair_tb;
       fail($sformatf("%s: the host side took %0d packets of held endpoint A and answered no NRDY", what,
                      usb_host.ep_acked[host_a]));
     host_c = usb_host.ep_add(dev, 4'd3, 1'b0, HELD_PACKETS, length, 1);
+    crossed_c = usb_host.cycle + longint'(3000 + 2 * words);
     n = 0;
     while (usb_host.ep_nrdy[host_c] == 0 && n < 20000 + 4 * words) begin
       pcs_cycles(1);
@@ -817,9 +826,15 @@ module prx_pair_tb;
     setup_crossed = -1;
     other_crossed = -1;
     answered = -1;
+    known_a = -1;
+    known_c = -1;
     step = 0;
     n = 0;
-    while ((answered < 0 || other_crossed < 0) && n < 4 * (words + HELD_MARGIN)) begin
+    while ((answered < 0 || other_crossed < 0 || known_a < 0 || known_c < 0) && n < 4 * (words + HELD_MARGIN)) begin
+      if (known_a < 0 && usb_host.cycle >= crossed_a)
+        known_a = usb_host.ep_erdy[host_a];
+      if (known_c < 0 && usb_host.cycle >= crossed_c)
+        known_c = usb_host.ep_erdy[host_c];
       step = control_step(step);
       if (setup_crossed < 0 && usb_device.setups_received > setups)
         setup_crossed = n;
@@ -844,8 +859,11 @@ module prx_pair_tb;
     if (answered < 0 || answered > 2 * (words + HELD_MARGIN))
       fail($sformatf("%s: the STATUS was not answered in %0d cycles while A and C were held", what,
                      2 * (words + HELD_MARGIN)));
-    if (usb_host.ep_erdy[host_a] != 0 || usb_host.ep_erdy[host_c] != 0)
-      fail($sformatf("%s: the host got ERDY for A or C while the device held them", what));
+    if (known_a < 0 || known_c < 0)
+      fail($sformatf("%s: the device's NRDYs were not yet back after %0d cycles", what, 4 * (words + HELD_MARGIN)));
+    else if (usb_host.ep_erdy[host_a] != known_a || usb_host.ep_erdy[host_c] != known_c)
+      fail($sformatf("%s: the host got %0d ERDY for A and %0d for C after the device's NRDYs were back", what,
+                     usb_host.ep_erdy[host_a] - known_a, usb_host.ep_erdy[host_c] - known_c));
 
     // the device's ERDYs, and the rest of A and C once and in order
     usb_device.ep_busy[device_a] = 0;
