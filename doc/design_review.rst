@@ -691,11 +691,12 @@ Cases R1 to R4 concern this release's own changes.
      - Medium
      - The device side forwards the device's TP ACK of an OUT endpoint
        other than 0, and at the host side one with NumP 0 holds the
-       endpoint as an NRDY does. Each such endpoint also takes at most 14
-       far slots, and a further one only while the unacknowledged packets
-       of all of them number at most 13, so two held at once leave a slot
-       (interface, Far slots of an OUT endpoint).
-     - Parts ``held_out`` and ``two_held`` in run ``flow_control``
+       endpoint as an NRDY does. The OUT endpoints other than 0 share 14
+       far slots, and every context that holds none keeps one of them, so
+       held endpoints, however many, leave a slot to each other endpoint
+       and two to endpoint 0 (interface, Far slots of an OUT endpoint).
+     - Parts ``held_out``, ``two_held``, ``three_held`` and ``held_many`` in
+       run ``flow_control``
    * - R6
      - Two sections gave different rules for a device-side ERDY on an OUT
        endpoint (ask nothing and set ``request_pending``, or resend the

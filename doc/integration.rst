@@ -315,32 +315,43 @@ mends of the RTL. No metal-only ECO ships with it.
 Release 1.5
 -----------
 
-Release 1.5 lays both revisions out again in the outline, pins, pin order,
-macros, power grid and feed points of the earlier releases, with two mends
+Release 1.5 laid both revisions out again in the outline, pins, pin order,
+macros, power grid and feed points of the earlier releases, with two mends of
+the proxy: a bound on the far slots of two held OUT endpoints, and a
+SetInterface that keeps the waiting packets of the device's other interfaces.
+Release 1.6 replaces both rules.
+
+Release 1.6
+-----------
+
+Release 1.6 lays both revisions out again in the outline, pins, pin order,
+macros, power grid and feed points of the earlier releases, with three mends
 of the proxy. No metal-only ECO ships with it.
 
-* Both units should be of release 1.5. The fiber protocol is that of 1.4,
-  but a unit of 1.4 at the device side still drops the waiting packets of
-  every endpoint of a device at a SetInterface, and one at the host side
-  still lets two held OUT endpoints take all sixteen far slots.
-* At the host side an OUT endpoint whose far device still owes TP ACKs takes
-  a further far slot only while the packets that the far devices owe ACKs
-  for number at most 13 over all endpoints, so two endpoints that their
-  devices hold at once leave at least one far slot, which control transfers
-  and the other endpoints take in turn (interface, section Far slots of an
-  OUT endpoint). Three held at once can take all sixteen.
-* A SetInterface no longer restarts the endpoints of the device's other
-  interfaces. Every endpoint of the device keeps its packets, and one
-  restarts only when its next packet or request has SeqNum 0 and does not
-  follow from what its context holds (interface, section Endpoint
-  contexts).
-* Between two units a bulk OUT stream of one endpoint takes 302 pcs_clk
-  cycles a 1,024-byte packet at the device's port up to a round trip of
-  about 27 us, 310 at 28 us, 328 at 30 us and 348 at 32 us, and an IN stream
-  300, 317, 335 and 352 at the host's port (two-unit testbench, run record
-  Bench of release 1.5). Release 1.3 gave 326 for OUT at 32 us, because its
-  host side let one stream take all sixteen far slots, which a second held
-  endpoint could then not be given.
+* Both units should be of release 1.6. The fiber protocol is that of 1.4 and
+  1.5, but a unit of 1.5 at the host side still lets three held OUT
+  endpoints take all sixteen far slots, and either side of 1.5 still tells
+  the endpoints of a SetInterface by their sequence numbers alone.
+* At the host side the OUT endpoints other than 0 share 14 of the 16 far
+  slots, and every context that holds none keeps one of them in reserve for
+  its first packet. Endpoints that their devices hold, however many, leave a
+  slot to every other endpoint and two to control transfers (interface,
+  section Far slots of an OUT endpoint). A halted context counts none of its
+  packets.
+* A lone bulk OUT stream therefore has 14 far slots less the contexts that
+  hold none, 7 with the eight contexts of this build when no other context
+  is in use. Between two units it takes 302 pcs_clk cycles a 1,024-byte
+  packet at the device's port up to a round trip of about 10 us, 388 at
+  16 us, 467 at 20 us, 592 at 28 us and 662 at 32 us (1.5: 302 up to 27 us
+  and 348 at 32 us). IN streams are unchanged: 300 up to about 27 us, 317
+  at 28 us, 335 at 30 us and 352 at 32 us at the host's port (two-unit
+  testbench, run record Bench of release 1.6).
+* Each unit reads the device's configuration descriptor as it passes and
+  keeps a map from endpoint to interface, so a SetInterface restarts exactly
+  the endpoints of the interface that wIndex names (interface, section
+  Descriptor map). A unit that has no map of the selected configuration,
+  for example after its own core reset, marks the device's endpoints
+  loosely as release 1.5 did.
 
 Software
 --------
@@ -363,6 +374,7 @@ A bulk stream does not reach line rate in this release (see the interface
 document, Known limitations). A stream of one IN endpoint keeps its
 short-fiber rate up to a round trip of about 27 us, which is roughly 2.7 km of
 fiber, because it has the fourteen slots of the prefetch pool. A stream of
-one OUT endpoint has fourteen far slots and keeps its rate up to a round trip
-of about 27 us. A longer fiber works at a lower rate, as the notes on release
-1.5 give.
+one OUT endpoint has the far slots that the idle contexts leave it, seven when
+it is the only endpoint in use, and keeps its rate up to a round trip of
+about 10 us, roughly 1 km. A longer fiber works at a lower rate, as the notes
+on release 1.6 give.

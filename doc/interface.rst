@@ -1030,8 +1030,9 @@ device side.
        Dir is wIndex[7]
    * - SetInterface
      - 0x01, 0x0B
-     - Every context of the DevAddr other than endpoint 0, loosely (see
-       below)
+     - Those of the DevAddr whose endpoint belongs to interface wIndex[7:0]
+       (see Descriptor map), or without a map every context of the DevAddr
+       other than endpoint 0, loosely (see below)
    * - SetConfiguration
      - 0x00, 0x09
      - Every context of the DevAddr other than endpoint 0
@@ -1070,9 +1071,21 @@ it owed, nothing is resent. The host's DATA with SeqNum 0 then restarts the
 context and goes to the device at once.
 
 SetInterface resets only the endpoints of the interface that wIndex names,
-and the proxy can't tell which endpoints those are. The endpoints of the
-device's other interfaces keep their numbering and their packets, so a
-SetInterface marks its contexts loosely. A loose mark frees nothing and
+and the endpoints of the device's other interfaces keep their numbering and
+their packets. The unit learns which endpoints belong to which interface from
+the device's configuration descriptor (see Descriptor map). With a map of the
+configuration that SetConfiguration selected, the request marks the contexts
+of the interface's endpoints as ClearFeature does and leaves every other
+context as it is. For example, interface 0 has IN endpoint 15 and interface 1
+has OUT endpoint 12. The device holds packets 30 and 31 of endpoint 12 after
+its NRDY, when the host selects alternate setting 1 of interface 1. The mark
+frees both packets and the hold, and the host's new packet 0 goes to the
+device at once. IN endpoint 15 is not marked, so a request for its packet 0
+that crossed the SetInterface is answered by the packet 0 already taken, and
+the device is not asked again.
+
+Without such a map the unit can't tell the interface's endpoints apart, so
+the request marks every context of the device loosely. A loose mark frees nothing and
 clears no flag. The context restarts on its next header that would restart
 a halted one only if that header has SeqNum 0 and does not follow from what
 the context holds:
@@ -1094,6 +1107,50 @@ packet 2 and is parked behind it, and after the device's ERDY packets 0 to 3
 reach the device in order. OUT endpoint 1 of interface 1 had moved packets 0
 to 6, and the host's next DATA on it has SeqNum 0, which restarts its context
 at both sides.
+
+Descriptor map
+~~~~~~~~~~~~~~
+
+Each unit keeps a map from endpoint to interface for one device, which it
+reads from the configuration descriptor as the descriptor passes. A
+GET_DESCRIPTOR with bmRequestType 0x80 and wValue[15:8] = 2 (a configuration
+descriptor of any index) starts a read and clears the map. The SETUP is read
+as the requests of Endpoint contexts are, at the host side once its payload
+has passed its CRC-32 and at the device side on its way to the device. The
+data stage is every DPH from the device on endpoint 0 of that DevAddr until
+the next SETUP to it. The device side takes each payload from its device as
+the context accepts it. The host side takes each payload as it is read
+toward the host, and only the packet with the next SeqNum of the data stage,
+from 0, because the host's Retry reads a packet again.
+
+The payloads form one byte stream, in which each descriptor starts bLength
+bytes after the one before it. An interface descriptor (bDescriptorType 4)
+sets the current interface to its bInterfaceNumber, and an endpoint
+descriptor (bDescriptorType 5) enters its bEndpointAddress, which gives EpNum
+and Dir, with the current interface. Every other descriptor is skipped. The
+map keeps the bConfigurationValue of the configuration descriptor and is
+known once wTotalLength bytes have been read. SetConfiguration, when it takes
+effect, records its wValue[7:0] and DevAddr. A SetInterface uses the map only
+if it is known, of the same DevAddr, and of the configuration that
+SetConfiguration selected.
+
+The read ends with the map unknown, and it stays unknown until the host reads
+the descriptor again, if
+
+* the first descriptor is not a configuration descriptor of 9 bytes,
+* a bLength is below 2, an interface descriptor is not 9 bytes long or an
+  endpoint descriptor not 7,
+* a short packet ends the data stage before wTotalLength bytes, as in the
+  host's first read of 9 bytes,
+* a payload of the data stage fails at the device side, or at the host side
+  its read toward the host is cut by a link restart.
+
+For example, the host reads the first 9 bytes of the configuration
+descriptor, which give wTotalLength = 62, and then all 62. The second read
+finds interface 0 with IN endpoint 15 and interface 1 with OUT endpoint 12 in
+its alternate settings 0 and 1. SetConfiguration(1) then selects that
+configuration, and a later SetInterface for interface 1 marks only the
+context of OUT endpoint 12.
 
 Match port and commit port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1171,8 +1228,8 @@ and IN data at the device side.
   and the local side is answered with a TP ACK with Retry = 1, SeqNum =
   expected and NumP = 1.
 * If a resource is missing, or at the host side the far device holds the
-  endpoint (see f2u headers) or the endpoint may take no further far slot
-  (see Far slots of an OUT endpoint), the packet is dropped. The host side answers TP
+  endpoint (see f2u headers) or the endpoint may take no far slot (see Far
+  slots of an OUT endpoint), the packet is dropped. The host side answers TP
   NRDY and sets ``nrdy_sent``, and the host resends the packet after the ERDY.
   The room that an ERDY has reserved counts as missing for every other
   context, and so does all room while another context waits (see Answers
@@ -1581,18 +1638,26 @@ packet 4, and the commit of packet 3 answers with NumP = 0. ``PREFETCH_DEPTH`` v
 Far slots of an OUT endpoint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the host side an OUT endpoint other than 0 takes at most 14 of the 16 far
-slots. One whose far device has not yet acknowledged all of its packets takes
-a further slot only while the packets that the far devices of all such
-endpoints have not yet acknowledged, with the room that ERDYs have reserved,
-number at most 13. Its first unacknowledged packet needs only a free slot,
-like any other packet. The device's NRDY, or a TP ACK with NumP = 0, reaches
-the host side a fiber round trip after the packet that it answers, and within
-that time the host can send many more packets, so these two rules bound what
-held endpoints take on any length of fiber. One held endpoint leaves two far
-slots to the others, and two held endpoints leave at least one. A control
-transfer and the other endpoints then take the free slots in turn, each slot
-coming back when the far device has acknowledged the packet in it.
+At the host side the OUT endpoints other than 0 share 14 of the 16 far
+slots, and the other two are left to endpoint 0. Every context that holds no
+far slot keeps one of the fourteen in reserve for its first packet. These
+are the free contexts and the contexts of an OUT endpoint other than 0 whose
+far device has acknowledged all of its packets. An endpoint takes its first
+far slot while the packets that the far devices of all OUT endpoints have
+not yet acknowledged, with the room that ERDYs have reserved, number at most
+13. It takes a further slot only while that number plus the contexts that
+hold no far slot is at most 13, and while fewer than 14 of its own packets
+are unacknowledged. Endpoint 0 and the packets of endpoints without a
+context are not counted.
+
+The device's NRDY, or a TP ACK with NumP = 0, reaches the host side a fiber
+round trip after the packet that it answers, and within that time the host
+can send many more packets. A held endpoint keeps the slots that it took
+until its device's ERDY. Because every packet leaves a slot to each context
+that holds none, held endpoints never take those slots, however many of them
+the far devices hold. A control transfer and every endpoint that is not held
+therefore still cross, and each further packet of such an endpoint waits
+only for the slots that its own earlier packets hold.
 
 The context keeps the far SeqNum, which starts at the header's own SeqNum when
 the context starts or restarts, like expected. The device side forwards every
@@ -1603,33 +1668,39 @@ before a restart, changes nothing, neither the far SeqNum nor the hold that
 its NumP would set or end. Expected minus the far SeqNum, modulo 32, is then
 the number of the endpoint's packets that the host side has accepted and its
 far device has not yet acknowledged, which includes every far slot that the
-endpoint holds. While this number is 14, or is above 0 while the sum of these
-numbers over the contexts and the ERDYs' reserved room is 14 or more, the
-endpoint may take no far slot. The sum follows the far devices' TP ACKs, which
-reach the host side before the far slot credit that the same packets return.
-Its DPHs are then answered NRDY and set ``nrdy_sent``, but the context does
-not wait in the sense of Answers that wait for room, so it takes no turn and
-keeps no room from the others. Once a TP ACK lets it take one again, the
-idle-cycle scan gives the host its ERDY, which reserves the slot for the
-endpoint as for any other.
+endpoint holds. A halted context counts none, because the far unit's reset
+or the STALL that halted it has ended those packets (see Halted endpoints).
+A mark of ClearFeature or SetConfiguration sets the far SeqNum to expected,
+because the far unit frees the endpoint's packets at the same mark (see
+Endpoint contexts). The sum follows the far devices' TP ACKs, which reach
+the host side before the far slot credit that the same packets return. While
+an endpoint may take no far slot, its DPHs are answered NRDY and set
+``nrdy_sent``, but the context does not wait in the sense of Answers that
+wait for room, so it takes no turn and keeps no room from the others. Once a
+TP ACK lets it take one again, the idle-cycle scan gives the host its ERDY,
+which reserves the slot for the endpoint as for any other.
 
-For example, with a round trip of 40 us the device answers the first packet
-of OUT endpoint 1 with NRDY. The host side accepts 14 of the endpoint's
-packets before the NRDY comes back and answers the 15th with NRDY. The host
-then sends packets of OUT endpoint 3, which the device also holds. The first
-takes the 15th far slot and the second is answered NRDY. A SETUP on endpoint
-0 takes the last slot and reaches the device, and so does its STATUS, which
-needs none. A packet of endpoint 2 is answered NRDY and gets its ERDY once
-the device has acknowledged the SETUP and its slot has come back. After the
-device's ERDYs its TP ACKs come back one by one, and the host side gives the
-host its ERDYs once the endpoints' next packets can be accepted.
+For example, with ``EP_CONTEXTS`` 8 and a round trip of 40 us, the contexts
+of endpoints 0 and 1 of one device are in use and six contexts hold no far
+slot. The device answers the first packet of OUT endpoint 1 with NRDY. The
+host side accepts 8 of the endpoint's packets before the NRDY comes back and
+answers the 9th with NRDY. The host then writes OUT endpoints 3, 4 and 7,
+which the device also holds. Each takes one far slot, its reserved one, and
+its second packet is answered NRDY. A SETUP on endpoint 0 takes one of the
+two slots left to it and reaches the device, and so does its STATUS, which
+needs none. The first packet of OUT endpoint 2 takes the slot that its free
+context kept and reaches the device as well. After the device's ERDYs its
+TP ACKs come back one by one, and the host side gives the host its ERDYs
+once the endpoints' next packets can be accepted.
 
-A stream of one endpoint therefore has 14 far slots, and a slot comes back a
-fiber round trip plus about 850 cycles after it was taken: the host's packet,
-the DATA frame, the device side's delivery and the device's answer. Between
-two units such a stream keeps about 302 pcs_clk cycles a 1,024-byte packet up
-to a round trip of about 27 us, and takes 310 at 28 us, 328 at 30 us and 348
-at 32 us, as the two-unit testbench measures it.
+A stream of one endpoint therefore has 14 far slots less the contexts that
+hold none, which is 7 with ``EP_CONTEXTS`` 8 when no other context is in use,
+and a slot comes back a fiber round trip plus about 850 cycles after it was
+taken: the host's packet, the DATA frame, the device side's delivery and the
+device's answer. Between two units such a stream keeps about 302 pcs_clk
+cycles a 1,024-byte packet up to a round trip of about 10 us, and takes 330
+at 12 us, 388 at 16 us, 467 at 20 us, 544 at 24 us, 592 at 28 us, 627 at
+30 us and 662 at 32 us, as the two-unit testbench measures it.
 
 Isochronous Timestamp Packets
 -----------------------------
@@ -2770,17 +2841,6 @@ The items below can occur in operation without a reset or a link error.
   stale or drop it, and after a STALL the host restarts only once the STALL
   has passed, behind every packet that the device sent before it. No bench
   run has produced such a frame from the RTL.
-* SetInterface marks every context of its device for a restart (see
-  Endpoint contexts), because the proxy can't tell which endpoints belong to
-  the interface. An endpoint of another interface keeps its numbers, and its
-  next header normally clears the mark, but if that header happens to carry
-  SeqNum 0 the context restarts as well. At the host side the restart then
-  frees the IN packets that wait for the host, and at the device side the
-  OUT packets that wait for the device. A device's TP NRDY or ERDY on a marked
-  context clears the mark too, so that context then does not restart. A
-  SETUP that finds no free context of endpoint 0 is passed on without being
-  read. Following the device's interfaces needs its descriptors, which the
-  proxy does not read.
 * Contexts are released only by a core reset. Once ``EP_CONTEXTS`` endpoints
   have been seen, every further endpoint passes through without local
   answers and works only end to end, at the pace of the fiber round trip.
@@ -2794,9 +2854,10 @@ The items below can occur in operation without a reset or a link error.
   and sends it one OUT packet at a time, and the host side sends an IN packet
   only for the host's TP ACK that carries its SeqNum. That turnaround adds
   about 5 to 25 cycles to every packet. An IN stream across a long fiber also
-  has only the fourteen slots of the prefetch pool, and an OUT stream the
-  fourteen far slots of its endpoint (see Far slots of an OUT endpoint), so
-  from a round trip of about 27 us on each waits for slots. The testbench's
+  has only the fourteen slots of the prefetch pool, from a round trip of
+  about 27 us, and an OUT stream the far slots that the idle contexts leave
+  it (see Far slots of an OUT endpoint), from about 10 us, so each then waits
+  for slots. The testbench's
   ``line_rate`` part measures both directions against a far unit model and
   fails on these figures, so it runs as a listed miss outside the twelve
   bench runs. The two-unit testbench gives the figures of two units, which
@@ -2805,28 +2866,38 @@ The items below can occur in operation without a reset or a link error.
   Line rate needs bursts toward the device (NumP above 1, with a count of
   asked packets in each context) and the host's NumP honoured at the host
   side, and is not made in this release.
+* Every context that holds no far slot keeps one (see Far slots of an OUT
+  endpoint), so the more contexts a build has, the fewer far slots a lone
+  OUT stream gets: 15 less ``EP_CONTEXTS`` when only its context is in use,
+  and at least one. This build sets 8 and gives it 7. At 14 contexts and
+  above the stream moves one packet a round trip until other contexts hold
+  slots or belong to IN endpoints or endpoint 0, and above 15 the idle
+  contexts outnumber the fourteen slots, so the first packets of fourteen
+  held endpoints can take them all and a fifteenth endpoint waits for an
+  ERDY, while control transfers keep their two. A reserve for every
+  endpoint that may still appear is what lets held endpoints leave a slot
+  to each of them, and sixteen slots can't give more.
 * The longest run without a SKP word is 284 words, because a data packet is
   never split and waits up to 20 cycles before it starts. The plan first
   aimed at 160 words. No data is lost by it.
-* Three OUT endpoints held at once can take all sixteen far slots, 14 by
-  the first and one each by the other two (see Far slots of an OUT
-  endpoint). Control transfers and the other endpoints then wait for one of
-  the devices' ERDYs. A bound for any number of held endpoints would leave a
-  single stream fewer slots and cut its rate on a long fiber, so the slots
-  are kept for two. The parking queue holds 16 entries, shared by f2u data
-  packets and by TPs that wait for the data of their endpoint, and
-  zero-length DATA packets and waiting TPs own no slot, so they can fill it
-  when more of them are in flight than it has free entries. The ``held_out``
-  and ``two_held`` parts of the ``flow_control`` run cover one and two held
-  endpoints on fibers of 32 to 42 us, and one on a short fiber.
-* A SetInterface tells the proxy only that some endpoints of the device
-  start again at SeqNum 0 (see Endpoint contexts). An endpoint of the
-  selected interface whose old packets still wait at the device side, and
-  whose numbering has reached 0 by chance, is not restarted, and those
-  packets reach the device ahead of the new ones. At the device side a
-  forwarded request with SeqNum 0 for an IN endpoint of another interface,
-  sent while that endpoint's packet 0 is already on its way across, restarts
-  the endpoint's context, and the device is asked for packet 0 again.
+* The parking queue holds 16 entries, shared by f2u data packets and by TPs
+  that wait for the data of their endpoint, and zero-length DATA packets and
+  waiting TPs own no slot, so they can fill it when more of them are in
+  flight than it has free entries.
+* A unit has a descriptor map only for the device whose configuration
+  descriptor it read last, and loses it with a core reset, after which the
+  host does not read the descriptor again. A device with several
+  configurations keeps a map only while SetConfiguration selects the one read
+  last. Without a usable map a SetInterface marks the device's contexts
+  loosely (see Endpoint contexts), and the proxy can't tell the interface's
+  endpoints from the others by their numbers alone. An endpoint of the
+  selected interface whose numbering has reached 0 by chance, with old
+  packets still at the device side, is then not restarted, and those packets
+  reach the device ahead of the new ones. At the device side a forwarded
+  request with SeqNum 0 for an IN endpoint of another interface, sent while
+  that endpoint's packet 0 is already on its way across, restarts the
+  endpoint's context, and the device is asked for packet 0 again. A SETUP
+  that finds no free context of endpoint 0 is passed on without being read.
 * In the final revision the device side's bus interval boundaries are not
   locked to the host's. They keep the phase of the last pcs reset, so the
   device side's interval n starts anywhere up to one interval from the
@@ -2840,7 +2911,7 @@ The items below can occur in operation without a reset or a link error.
   resent with index and delta 0. No bench run reaches it.
 
 The items below were found by reasoning or by probes outside the bench while
-release 1.3 was built, and are not mended in it. No bench run covers them.
+releases 1.3 and 1.6 were built, and are not mended. No bench run covers them.
 
 * A LINK_START that falls due while an ACK frame is requested follows the
   ACK, and a new reason for an ACK during those two cycles keeps the request
@@ -2862,10 +2933,12 @@ release 1.3 was built, and are not mended in it. No bench run covers them.
   need, and other DPHs are answered NRDY while it waits.
 * With two OUT endpoints sharing one free far slot, every packet goes through
   NRDY and ERDY, so the pair moves fewer packets than one endpoint alone.
-* Across two units of the RTL, bulk OUT fell from 309 to 809 pcs_clk cycles a
-  packet at a round trip of about 32 us, without replays, in a probe outside
-  the bench. The cause was not traced, and the ``line_rate`` part, whose far
-  unit is the bench's model, does not show it.
+* While the far unit sends no ACK frame, a replay round that lasts longer
+  than ``REPLAY_TIMEOUT`` starts again before any new frame can leave, so a
+  short timeout and several full frames in the window keep the sender
+  replaying. Seen while release 1.6's bench was written, with five frames
+  of 1,024 bytes and a timeout of 1,000 core cycles, and not looked into
+  further.
 * By reading the RTL, a device's ERDY asks through its own path and not
   through the credit test of the forwarded requests, so if it falls in the
   same cycle as a commit's ask, the far header credit may be counted once for

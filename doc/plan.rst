@@ -235,18 +235,23 @@ The header queue holds 128 headers of four 32-bit words (512 words). Port A
 writes a header over four cycles and port B reads.
 
 Sixteen slots keep one endpoint's burst of 16 packets unacknowledged on the
-fiber. At the host side an OUT endpoint takes at most 14 of the far slots,
-and one with unacknowledged packets takes a further slot only while such
-packets of all endpoints number at most 13, so that one endpoint whose device
-holds it leaves two slots to the others and two such endpoints leave one
-(interface, section Far slots of an OUT endpoint). Two slots of each buffer are kept for traffic that is not
+fiber. At the host side the OUT endpoints other than 0 share 14 of the far
+slots, and every context that holds none keeps one of them in reserve for its
+first packet, so that endpoints whose devices hold them, however many, leave
+a slot to every other endpoint and two to endpoint 0 (interface, section Far
+slots of an OUT endpoint). A lone OUT stream therefore has 14 slots less the
+contexts that hold none, which is 7 with 8 contexts of which only the
+stream's is in use. Two slots of each buffer are kept for traffic that is not
 prefetched, and prefetch draws on the other fourteen. The slots also bound the fiber round trip at
 which a stream keeps its rate. A slot of an IN stream comes back one round
 trip plus about 940 cycles after it was taken (the DATA frame, the host's read
 and the wait for the next ACK frame), so the fourteen slots of the pool carry
 a stream at 309 cycles a packet up to a round trip of about
 14 x 309 - 940 = 3,380 pcs_clk cycles, or 27 us, which is roughly 2.7 km of
-fiber. A longer fiber works at a lower rate.
+fiber. An OUT stream's slot comes back one round trip plus about 850 cycles
+after it was taken, so its seven slots carry it at 302 cycles a packet up to
+a round trip of about 7 x 302 - 850 = 1,264 cycles, or 10 us. A longer fiber
+works at a lower rate.
 
 SRAM macros and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1289,8 +1294,10 @@ are prefetched at once. Each context is a row of flops.
        EOB/LPF flags of up to two packets, in order
 
 One context is therefore 62 flops, 496 at 8 contexts and 1,488 at 24. All
-contexts share the 12-bit request timer, a 30-flop register of the last
-standard request read from a SETUP, a table of the 16 f2u slots' payload lengths (176 flops) and
+contexts share the 12-bit request timer, a 46-flop register of the last
+standard request read from a SETUP, a descriptor map of about 500 flops (an
+entry of 9 bits for each of the 32 endpoint addresses, the parser's state
+and its input word, interface section Descriptor map), a table of the 16 f2u slots' payload lengths (176 flops) and
 a parking queue of 16 entries, one for each f2u slot, so that
 data packets with a payload never fill it. Each entry holds a context index,
 a stale flag and either an f2u data packet (slot, SeqNum, a zero-length flag
