@@ -15,8 +15,8 @@ empty field was not measured in that run.
 final figures of the current release side by side, each with its run and
 commit, and the figures of the earlier releases beside them. It is written
 from the README's table by ``scripts/targets_csv.py`` with the runs and commit
-of the release, for example ``python3 scripts/targets_csv.py 15-base4 COMMIT
-15-final2 COMMIT``.
+of the release, for example ``python3 scripts/targets_csv.py 16-base3 COMMIT
+16-final1 COMMIT``.
 
 The records in ``records/`` give, for each run that changed the design or the
 flow, the failing paths or report lines, the diagnosis, the fix and the
@@ -48,8 +48,8 @@ the stage when a clock ends outside its window or over its slew bound, and
 whole sign-off runs of release 1.2 and ``r32`` its release run of ``make
 signoff``, ``r33`` the bench of release 1.3's mends, ``r34`` the SRAM read
 clocks on its layouts and ``r35`` its whole sign-off runs, ``r36`` and
-``r37`` the bench and the whole sign-off runs of release 1.4, and ``r38`` and
-``r39`` those of release 1.5. From release 1.3 on the runs are named with the
+``r37`` the bench and the whole sign-off runs of release 1.4, ``r38`` and
+``r39`` those of release 1.5, and ``r40`` and ``r41`` those of release 1.6. From release 1.3 on the runs are named with the
 release as a prefix, for example 13-base10 and 13-final6. The ``phys`` records cover
 the layout runs, and the ``metal`` records the metal-only ECO stage. The pictures are the placed and
 finished layouts of runs
@@ -60,5 +60,5 @@ routing. ``base13_units.png`` and ``final14_units.png`` show the base layers of
 release 1.2 the same way, which the metal-only ECO of each revision keeps cell
 for cell, and ``13-base10_units.png`` and ``13-final6_units.png``,
 ``14-base2_units.png`` and ``14-final1_units.png``, and the pictures of the
-signed-off runs of release 1.5 the layouts of releases 1.3 to 1.5. The spare
+signed-off runs of releases 1.5 and 1.6 the layouts of releases 1.3 to 1.6. The spare
 cells have no colour of their own.

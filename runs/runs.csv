@@ -114,3 +114,7 @@ rel14,2026-12-21,56724e0,make signoff from a clean clone,0.255,0.000,2.871,0.108
 15-final1,2026-12-21,f5b30e9,whole sign-off 15-final1,,,,,,,,,,"stopped after its frozen check: its layout predated the ECO's margin of 0.15 ns (r39)"
 15-final2,2026-12-21,11f0494,whole sign-off 15-final2,0.202,0.000,1.283,0.023,,0,1218680,60913,56.2,"SIGNOFF PASS (30 checks, figures recorded): the two proxy mends in the final revision; hold 0.023 ns is removal of core_rst_n into the ITP timer synchronizer in shift mode behind two ECO delay cells, data paths +0.112; ITP delta error 0.92 units over 8 ITPs; power 39.39 mW (r39)"
 rel15,2026-12-22,019a4e2,make signoff from a clean clone,0.115,0.000,1.612,0.104,,0,1198794,59826,55.3,"release run of 1.5 (tag v1.5): 9 of 9 steps passed in 42.3 min; SIGNOFF PASS on base and final (30 checks each, record passed against runs/signoff.csv); both DEFs byte for byte those of 15-base4 and 15-final2; floorplan-base passed with utilization open as signoff/pending lists (r39)"
+16-base1,2026-12-25,0e541ee,sign-off slack and electrical,0.228,0.000,1.862,0.113,,0,1311191,,60.5,"electrical FAIL: sg13g2_buf_1 max_cap32413 drove 368 fF of its 300 fF on a scan hop, placed by the ECO's repair on global routes and moved by legalization in the denser placement; slack passed; the first layout of the three mends of release 1.6 (r41)"
+16-base2,2026-12-25,0e541ee,ECO stage stopped,,,,,,,,,,"a first version of the ECO's load repair, run after the SRAM clock rounds and not committed, fixed the load but moved the lead of u_buf_f2u.g_bank[1] to -0.002 ns, and the stage failed on it; the repair now runs ahead of the SRAM rounds (r41)"
+16-base3,2026-12-25,25486e6,whole sign-off 16-base3,0.228,0.000,1.862,0.113,,0,1311192,68733,60.5,"SIGNOFF PASS (30 checks, figures recorded): the three proxy mends of release 1.6; worst core_clk path in the descriptor map's parser; coverage 99.15/97.64; mutants 28 of 30 and 20 of 20; bench 44 s; utilization open (r41)"
+16-final1,2026-12-25,25486e6,whole sign-off 16-final1,0.161,0.000,1.902,0.096,,0,1325492,68832,61.1,"SIGNOFF PASS (30 checks, figures recorded): the three mends in the final revision; hold 0.096 ns is removal of core_rst_n into the ITP timer synchronizer in shift mode; ITP delta 0.92; bench 67 s; utilization open (r41)"

@@ -9,7 +9,7 @@ import sys
 
 # Each earlier release with the commit whose table holds its figures, the last commit of each
 # release, since the tables of 1.1 and 1.2 were written after their tags.
-OLD_RELEASES = [("v1.4", "ca35d50"), ("v1.3", "237d794"), ("v1.2", "d17b4dd"), ("v1.1", "a2b812e"), ("v1.0", "v1.0")]
+OLD_RELEASES = [("v1.5", "7a91d3c"), ("v1.4", "ca35d50"), ("v1.3", "237d794"), ("v1.2", "d17b4dd"), ("v1.1", "a2b812e"), ("v1.0", "v1.0")]
 
 
 def table_rows(text):
