@@ -2866,6 +2866,11 @@ The items below can occur in operation without a reset or a link error.
   Line rate needs bursts toward the device (NumP above 1, with a count of
   asked packets in each context) and the host's NumP honoured at the host
   side, and is not made in this release.
+* After a STALL from the device on an OUT endpoint, the device side keeps
+  the endpoint's queued packets, at most two, until the host clears the
+  halt, while the host side counts none of them (see Far slots of an OUT
+  endpoint). Until the ClearFeature(ENDPOINT_HALT) that normally follows, the
+  slots kept for idle contexts can fall short by those two.
 * Every context that holds no far slot keeps one (see Far slots of an OUT
   endpoint), so the more contexts a build has, the fewer far slots a lone
   OUT stream gets: 15 less ``EP_CONTEXTS`` when only its context is in use,
