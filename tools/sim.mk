@@ -1,4 +1,6 @@
-# The testbench in the simulator, run by run, as the bench target runs it in Verilator
+# The testbench in the simulator, run by run, as the bench target runs it in Verilator. The
+# simulator's own lines, which begin with 'poppy: ' (a count of warnings like those it showed comes
+# after the run), are left out of the test of the last line.
 
 BENCH_SIM_BUILD ?= build/bench-sim
 BENCH_SIM_SEED ?= 1
@@ -18,7 +20,7 @@ bench-sim: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_CELLS)
 	  end=$$(date +%s.%N); \
 	  seconds=$$(echo "$$end - $$start" | bc); \
 	  figure=$$(grep '^FIGURE' $(BENCH_SIM_BUILD)/$$run.log | tr '\n' ' '); \
-	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(BENCH_SIM_BUILD)/$$run.log | tail -n 1)" = "BENCH PASS" ] \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v -e '^- ' -e '^poppy: ' $(BENCH_SIM_BUILD)/$$run.log | tail -n 1)" = "BENCH PASS" ] \
 	     && ! grep -q 'BENCH FAIL' $(BENCH_SIM_BUILD)/$$run.log; then \
 	    printf '%-14s pass %6.1f s %s\n' $$run $$seconds "$$figure"; \
 	  else \
@@ -45,7 +47,7 @@ pair-sim: $(PAIR_FILES) $(BENCH_RTL) $(BENCH_CELLS)
 	      +test=$$0 +fiber_words=$$1 +period_ns=$(BENCH_PERIOD_NS) $(PAIR_ARGS) > $$log 2>&1; \
 	    status=$$?; \
 	    figure=$$(grep "^FIGURE" $$log | tr "\n" " "); \
-	    if [ $$status -eq 0 ] && [ "$$(grep -v "^- " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    if [ $$status -eq 0 ] && [ "$$(grep -v -e "^- " -e "^poppy: " $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	      printf "%-18s %5s pass %s\n" $$0 $$1 "$$figure"; \
 	    else \
 	      printf "%-18s %5s FAIL %s %s\n" $$0 $$1 "$$figure" "$$(grep -m1 "BENCH FAIL" $$log)"; \
