@@ -172,8 +172,14 @@ two-unit runs ``two_held_pair``, ``three_held_pair``, ``set_interface_pair``,
 Not checked
 -----------
 
-* The two-unit runs on the final revision, and in the other simulator
-  (``make pair-sim``).
+* The two-unit runs on the final revision. In the other simulator (``make
+  pair-sim``) ``two_held_pair``, ``three_held_pair``, ``interface_in_pair``
+  and ``interface_out_pair`` end in BENCH PASS on every fiber of their lists.
+  The harness first read them as failures, because the simulator now ends a
+  run with a count of warnings not shown (six uses ahead of a declaration,
+  three of them in the proxy's descriptor map wiring), and it now leaves the
+  simulator's own lines out. The rate runs and ``set_interface_pair`` were
+  not run there in this release.
 * Any ``EP_CONTEXTS`` other than 8. A lone OUT stream gets 15 less
   ``EP_CONTEXTS`` far slots, one from 14 contexts up, and above 15 the idle
   contexts outnumber the fourteen slots (interface, Known limitations), so
