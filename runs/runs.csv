@@ -118,3 +118,4 @@ rel15,2026-12-22,019a4e2,make signoff from a clean clone,0.115,0.000,1.612,0.104
 16-base2,2026-12-25,0e541ee,ECO stage stopped,,,,,,,,,,"a first version of the ECO's load repair, run after the SRAM clock rounds and not committed, fixed the load but moved the lead of u_buf_f2u.g_bank[1] to -0.002 ns, and the stage failed on it; the repair now runs ahead of the SRAM rounds (r41)"
 16-base3,2026-12-25,25486e6,whole sign-off 16-base3,0.228,0.000,1.862,0.113,,0,1311192,68733,60.5,"SIGNOFF PASS (30 checks, figures recorded): the three proxy mends of release 1.6; worst core_clk path in the descriptor map's parser; coverage 99.15/97.64; mutants 28 of 30 and 20 of 20; bench 44 s; utilization open (r41)"
 16-final1,2026-12-25,25486e6,whole sign-off 16-final1,0.161,0.000,1.902,0.096,,0,1325492,68832,61.1,"SIGNOFF PASS (30 checks, figures recorded): the three mends in the final revision; hold 0.096 ns is removal of core_rst_n into the ITP timer synchronizer in shift mode; ITP delta 0.92; bench 67 s; utilization open (r41)"
+rel16,2026-12-26,f6a997a,make signoff from a clean clone,0.228,0.000,1.862,0.113,,0,1311192,68733,60.5,"release run of 1.6 (tag v1.6): 9 of 9 steps passed in 65 min; SIGNOFF PASS on base and final (30 checks each, record check passed); both DEFs identical to 16-base3 and 16-final1 (r41)"

@@ -173,3 +173,27 @@ stuck at 1, and sign-off set it aside as proved equivalent. By reading it is
 not: a total of 16,384 bytes or more keeps the map unknown after a whole
 read, so a SetInterface would mark loosely, which the ``interface_out``
 parts would show. Why the proof found it equivalent was not looked into.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of the tag ``v1.6`` (commit ``f6a997a``,
+whose sources and flow are those of ``25486e6``) ran in 65 minutes (run
+rel16), with the build folder under ``/var/cache``:
+
+::
+
+    build-base         passed
+    run-base           passed         SIGNOFF PASS prx-base: 30 passed; not applicable: lock, rebuilt, levels, faults
+    checks-base        passed         4 passed, 0 failed
+    floorplan-base     passed         check: 0 failed, 1 open as signoff/pending lists
+    build-final        passed
+    run-final          passed         SIGNOFF PASS prx-final: 30 passed; not applicable: lock, rebuilt, levels, faults
+    checks-final       passed         4 passed, 0 failed
+    floorplan-final    passed         check: 0 failed, 1 open as signoff/pending lists
+    last-tx            passed         last_tx_stage: PASS
+    make signoff: 0 of 9 steps failed
+
+The record check passed on both revisions (18 and 20 figures against
+``runs/signoff.csv``), and both final DEFs are byte for byte those of
+16-base3 and 16-final1 (SHA-256 ``9b97bbe5...`` and ``ae09d4ec...``).
